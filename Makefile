@@ -88,6 +88,7 @@ $(eval $(call ci_step,top-bench,,$(CI_SIGNOFF) --out $(CI_DIR)/top-bench.signoff
 $(eval $(call ci_step,tile-bench,,$(CI_SIGNOFF) --out $(CI_DIR)/tile-bench.signoff signoff/perm_tile.toml --only lock$(comma)design$(comma)bench))
 $(eval $(call ci_step,top-mutants,top-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/top-mutants.signoff signoff/perm_top.toml --only mutants))
 $(eval $(call ci_step,tile-mutants,tile-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/tile-mutants.signoff signoff/perm_tile.toml --only mutants))
+$(eval $(call ci_step,top-coverage,top-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/top-coverage.signoff signoff/perm_top.toml --only coverage))
 $(eval $(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place))
 $(eval $(call ci_step,tile-check,tile-place,$(CHECK_FLOORPLAN) --sanity --tile-sdc $(TILE_FLOW_SDC)))
 $(eval $(call ci_step,tile-early,tile-place,$(CI_SIGNOFF) --out $(CI_DIR)/tile-early.signoff signoff/perm_tile.toml --early $(TILE_RESULTS)/3_place.odb))
@@ -96,7 +97,7 @@ $(eval $(call ci_step,top-early,top-synth,$(CI_SIGNOFF) --out $(CI_DIR)/top-earl
 $(eval $(call ci_step,top-floorplan,top-synth,$(MAKE) --no-print-directory top-floorplan $(CI_TOP_ARGS)))
 $(eval $(call ci_step,floorplan-check,top-floorplan,$(MAKE) --no-print-directory check-floorplan TOP_CHECK_ODB=$(TOP_WORK)/floorplan.odb))
 
-CI_STEPS = top-bench tile-bench top-mutants tile-mutants tile-place tile-check tile-early top-synth top-early top-floorplan floorplan-check
+CI_STEPS = top-bench tile-bench top-mutants tile-mutants top-coverage tile-place tile-check tile-early top-synth top-early top-floorplan floorplan-check
 
 ci:
 	@rm -rf $(CI_DIR)

@@ -21,8 +21,10 @@ TILE_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clean
 
+# Synthesis maps to LVT and RVT only. SLVT is left to timing repair after
+# placement, which swaps it in on the few paths that miss.
 tile-synth:
-	$(TILE_FLOW) synth
+	$(TILE_FLOW) synth DONT_USE_CELLS='$(TILE_DONT_USE) *_ASAP7_75t_SL'
 
 tile-floorplan: tile-synth
 	$(TILE_FLOW) floorplan
@@ -41,9 +43,16 @@ tile-final: tile-route
 
 # Write each corner's timing view in a session of its own, so that no view
 # takes another corner's clock-to-output.
+TILE_VIEW = env PERM_VIEW_RESULTS=$(TILE_RESULTS) PERM_VIEW_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
+  PERM_VIEW_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_splash -threads $(TILE_THREADS) -exit $(TILE_ROOT)/flow/tile/write_views.tcl
+
 tile-abstract: tile-final
-	$(TILE_FLOW) do-generate_abstract CORNERS=slow
-	$(TILE_FLOW) do-generate_abstract CORNERS=fast
+	mkdir -p $(TILE_WORK)/logs
+	for corner in slow typical fast; do \
+	  PERM_VIEW_CORNER=$$corner $(TILE_VIEW) > $(TILE_WORK)/logs/views_$$corner.log 2>&1 || exit 1; \
+	  tail -n 1 $(TILE_WORK)/logs/views_$$corner.log; \
+	done
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -14,6 +14,7 @@ TILE_ABSTRACT_DIR ?= $(TILE_RESULTS)
 TILE_LEF      = $(TILE_ABSTRACT_DIR)/perm_tile.lef
 TILE_LIB_SLOW = $(TILE_ABSTRACT_DIR)/perm_tile_slow.lib
 TILE_LIB_FAST = $(TILE_ABSTRACT_DIR)/perm_tile_fast.lib
+TILE_LIB_TYPICAL = $(TILE_ABSTRACT_DIR)/perm_tile_typical.lib
 
 # The tile's list, less DFFASRHQN, which the shift clock generator needs for
 # its asynchronous clear
@@ -71,7 +72,7 @@ $(TOP_TILE_CTS_RESULTS)/perm_tile.lef $(TOP_TILE_CTS_RESULTS)/perm_tile_slow.lib
 
 # Synthesis, floorplan and placement
 top-synth: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	$(TOP_FLOW) synth
+	$(TOP_FLOW) synth DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL'
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@echo "top netlist: $(TOP_WORK)/synth.v"
 
@@ -89,6 +90,17 @@ top-place: top-floorplan
 	$(TOP_FLOW) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	@echo "top placement: $(TOP_WORK)/placed.odb"
+
+# Clock tree, routing and the final database
+.PHONY: top-cts top-route top-final
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 # Timing, congestion and a picture of the placed top
 top-report:

@@ -294,7 +294,7 @@ module perm_tile
     .mode_next         (mode_next),
     .index_request     (index_request),
     .index_select      (index_select),
-    .accept            (accept),
+    .op_valid          (op_valid),
     .head_valid        (head_valid),
     .head_match        (head_match),
     .head_index        (head_index),

@@ -19,7 +19,7 @@ module perm_tile_control
   output logic                   index_select,
 
   // Pipeline state
-  input  logic                   accept,
+  input  logic                   op_valid,
   input  logic                   head_valid,
   input  logic                   head_match,
   input  logic [GROUP_INDEX-1:0] head_index,
@@ -212,9 +212,11 @@ module perm_tile_control
   end
 
   // Open the root gate for work in the tile or arriving at its ports
-  // Every term but accept comes from a flop. The result and colour beats are covered by the busy
-  // flags held from the launch and from the index request. op_valid reaches the enable through the
-  // accept gate only, because an idle tile must still take the operand at the accepting edge.
-  assign root_enable = accept | ~core_reset_n | tile_busy | (mode_request ^ mode_fw);
+  // Every term but op_valid comes from a flop. The result and colour beats are covered by the busy
+  // flags held from the launch and from the index request. op_valid opens the gate directly, not
+  // through the accept gate, because the root gate sees the clock about 340 ps before the
+  // registers and the enable must settle by then. A valid operand held against a low op_ready
+  // only keeps the clock running.
+  assign root_enable = op_valid | ~core_reset_n | tile_busy | (mode_request ^ mode_fw);
 
 endmodule

@@ -20,6 +20,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 create_clock -name scan_clk -period 2500 [get_ports scan_clk]
 for {set group 0} {$group < 4} {incr group} {
   set first [expr {1 + 2 * $group}]
+  # Take each shift clock at its gate's output, ahead of the tree's buffers.
   create_generated_clock -name shift_clk$group -source [get_ports scan_clk] -master_clock scan_clk \
     -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [shift_gate_output u_tile$group/shift_clk]
 }
@@ -35,7 +36,10 @@ set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group {scan_cl
 # settle long before the next pulse, so their paths get four periods of the
 # capturing clock. A false path would leave the scan enable pins and the shift
 # clock generator's clear unconstrained.
+# The top-level testbench checks the settle time and the stopped clocks at
+# every change of either pin.
 set_multicycle_path -setup 4 -from [get_ports {test_mode scan_en}]
+# Keep the hold check at the launch edge, as for a single-cycle path.
 set_multicycle_path -hold 3 -from [get_ports {test_mode scan_en}]
 
 # On-chip variation

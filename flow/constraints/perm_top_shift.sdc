@@ -21,6 +21,7 @@ proc shift_gate_output {tile_pin} {
 create_clock -name scan_clk -period 2500 [get_ports scan_clk]
 for {set group 0} {$group < 4} {incr group} {
   set first [expr {1 + 2 * $group}]
+  # Take each shift clock at its gate's output, ahead of the tree's buffers.
   create_generated_clock -name shift_clk$group -source [get_ports scan_clk] -master_clock scan_clk \
     -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [shift_gate_output u_tile$group/shift_clk]
 }

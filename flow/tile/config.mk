@@ -18,7 +18,7 @@ export SDC_FILE      = $(PERM_ROOT)/flow/constraints/perm_tile_flow.sdc
 export PERM_SDC      = $(SDC_FILE)
 
 # Libraries and corners
-export ASAP7_USE_VT    = LVT RVT
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)

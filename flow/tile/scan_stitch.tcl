@@ -25,6 +25,38 @@ proc clock_branch {inst} {
   return port
 }
 
+# Find the clock mux that a register's clock comes from
+# Buffers and clock gates are passed through. The ring and core trees meet
+# only at shift_clk, behind their own muxes.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  error "Scan stitch: no clock root for [$inst getName]"
+}
+
+proc is_ring_root {root} {
+  return [string match *ring_mux* $root]
+}
+
 # Collect the scan flops
 # A synchronizer's second stage always follows its first stage, so that the
 # first stage feeds nothing but its partner and no chain ends on it.
@@ -100,9 +132,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $walk {
     dict lappend branches [clock_branch [lindex $flop 0]] [lindex $flop 0]
   }
+  # Put the ring tree's branches last
+  # A link from a core branch into the ring tree gets a lockup latch, and
+  # the chain then never returns to the core tree.
+  set core_branches {}
+  set ring_branches {}
+  dict for {branch members} $branches {
+    if {[is_ring_root [clock_root [lindex $members 0]]]} {
+      lappend ring_branches $branch
+    } else {
+      lappend core_branches $branch
+    }
+  }
   set chain_order {}
   set changes -1
-  dict for {branch members} $branches {
+  foreach branch [concat $core_branches $ring_branches] {
+    set members [dict get $branches $branch]
     incr changes
     foreach inst $members {
       lappend chain_order $inst
@@ -155,6 +200,7 @@ proc scan_output_tie {bterm} {
 # Stitch each chain
 set description [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $description "# chain position instance (every scan flop inverts, SI to QN)"
+puts $description "# chain lockup instance: a DLLx1 latch, D to Q, ahead of the next flop"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -164,8 +210,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set last_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
   set position 0
+  set latches 0
+  set previous_inst ""
+
+  # Buffer the scan input
+  # A port that meets the first SI directly gets no hold repair.
+  if {[llength [$previous getBTerms]] > 0} {
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {int($last_x * $dbu)}] [expr {int($last_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set previous $buffered
+  }
+
   foreach inst [lindex $order $chain] {
+    # Hold the bit for half a cycle where the chain enters the ring tree
+    if {$previous_inst ne "" && [is_ring_root [clock_root $inst]] \
+        && ![is_ring_root [clock_root $previous_inst]]} {
+      set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      set held [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm Q] connect $held
+      set box [$previous_inst getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      puts $description "$chain lockup [$latch getName]"
+      set previous $held
+      incr latches
+    }
     [$inst findITerm SI] connect $previous
+    set previous_inst $inst
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
@@ -195,6 +274,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $tie_net
-  puts [format "Scan stitch: chain %d, %d flops, %.0f um between flops" $chain $position $wire]
+  puts [format "Scan stitch: chain %d, %d flops, %d lockup latches, %.0f um between flops" $chain $position $latches $wire]
 }
 close $description

@@ -24,7 +24,7 @@ export SDC_FILE     ?= $(PERM_ROOT)/flow/constraints/perm_top_flow.sdc
 export PERM_SDC      = $(SDC_FILE)
 
 # Libraries and corners, as in the tile
-export ASAP7_USE_VT   = LVT RVT
+export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
@@ -41,9 +41,9 @@ export PERM_ICG_MIN_FLOPS     = 8
 # Every flop becomes a scan flop except those of the clock controllers and of
 # the shift clock generator, which run on the free clocks.
 export PRE_FLOORPLAN_TCL  = $(TOP_HOOKS)/outline.tcl
-# The spine's cells get the band at 27%. At the beat-wiring height alone
-# (30 um) the trial global route overflowed on M2 to M6 along the spine.
-export TOP_SPINE_DENSITY  = 0.27
+# The spine's cells get the band at 21%. At 27% (30 um) the trial global
+# route overflowed by 3,922 on M2, M4 and M6 beside the spine's centre.
+export TOP_SPINE_DENSITY  = 0.21
 export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan_swap.tcl
 export PERM_SCAN_EXCLUDE  = u_spine_clocks.u_core_controller.* u_spine_clocks.u_ring_controller.* u_spine_clocks.u_shift_clock_gen.*
 
@@ -71,8 +71,18 @@ export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/connect_supplies.tcl
 # The spine band is sized for its cells at TOP_SPINE_DENSITY. The target stays
 # near it, so that the cells fill the whole band instead of packing into its
 # middle (at 0.40 they left both ends empty).
-export PLACE_DENSITY         = 0.32
+export PLACE_DENSITY         = 0.26
 # Timing-driven global placement keeps no buffers: they would join no fence
 # and be pushed out of the spine into the channels.
 export GPL_KEEP_OVERFLOW     = 0
 export SKIP_REPORT_METRICS   = 1
+
+# Clock tree
+export LAYER_PARASITICS_FILE  = $(TOP_HOOKS)/parasitics.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4

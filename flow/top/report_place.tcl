@@ -5,7 +5,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $work/report
 
 # Slow corner only
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]] 0]
   }

@@ -50,6 +50,33 @@ proc shift_group {iterm} {
   return -1
 }
 
+# Find the clock mux that a register's clock comes from
+# Buffers and clock gates are passed through. The ring and core trees meet
+# only at the shift clocks, behind their own muxes.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return port
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  error "Scan stitch: no clock root for [$inst getName]"
+}
+
+proc is_ring_root {root} {
+  return [string match *ring_mux* $root]
+}
+
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -126,26 +153,56 @@ proc scan_output_tie {bterm} {
 # the upper half, so that it starts and ends at its ports on the west edge.
 set description [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $description "# chain position instance (every scan flop inverts, SI to QN)"
+puts $description "# chain lockup instance: a DLLx1 latch, D to Q, ahead of the next flop"
 foreach group {0 1 2 3} {
   set flops [lsort -real -index 2 [dict get $groups $group]]
   set half [expr {[llength $flops] / 2}]
   set outward [lsort -real -index 1 [lrange $flops 0 [expr {$half - 1}]]]
   set inward [lsort -decreasing -real -index 1 [lrange $flops $half end]]
-  set order {}
+  # Put the ring tree's flops last
+  # The link from the core tree into the ring tree gets a lockup latch, and
+  # the chain then never returns to the core tree.
+  set core_order {}
+  set ring_order {}
   foreach flop [concat $outward $inward] {
     set inst [lindex $flop 0]
-    lappend order $inst
+    set unit [list $inst]
     if {[dict exists $partner [$inst getName]]} {
-      lappend order [dict get $partner [$inst getName]]
+      lappend unit [dict get $partner [$inst getName]]
+    }
+    if {[is_ring_root [clock_root $inst]]} {
+      set ring_order [concat $ring_order $unit]
+    } else {
+      set core_order [concat $core_order $unit]
     }
   }
+  set order [concat $core_order $ring_order]
 
   set chain [expr {$first_chain + $group}]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set previous [scan_input_net $scan_in]
   set position 0
+  set latches 0
+  set previous_inst ""
   foreach inst $order {
+    # Hold the bit for half a cycle where the chain enters the ring tree
+    if {$previous_inst ne "" && [is_ring_root [clock_root $inst]] \
+        && ![is_ring_root [clock_root $previous_inst]]} {
+      set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      set held [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm Q] connect $held
+      set box [$previous_inst getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      puts $description "$chain lockup [$latch getName]"
+      set previous $held
+      incr latches
+    }
+    set previous_inst $inst
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]
@@ -172,6 +229,6 @@ foreach group {0 1 2 3} {
   }
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $tie_net
-  puts "Scan stitch: chain $chain, shift group $group, $position flops"
+  puts "Scan stitch: chain $chain, shift group $group, $position flops, $latches lockup latches"
 }
 close $description

@@ -20,6 +20,10 @@ def is_buffer(instance):
     return instance.cell.startswith(clock_probes.BUFFERS)
 
 
+def is_lockup(instance):
+    return instance.cell.startswith("DLL")
+
+
 def port_index(name):
     match = re.fullmatch(r"(\S+)\[(\d+)\]", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
@@ -56,6 +60,10 @@ class Tracer:
                 elif (is_buffer(instance) or is_inverter(instance)) and pin == "A":
                     output = module.resolve(instance.pins["Y"][0])
                     inversions[output] = inversions[net] + (1 if is_inverter(instance) else 0)
+                    pending.append(output)
+                elif is_lockup(instance) and pin == "D":
+                    output = module.resolve(instance.pins["Q"][0])
+                    inversions[output] = inversions[net]
                     pending.append(output)
         if len(found) != 1:
             where = ", ".join(f"{kind} {getattr(item, 'name', item)}" for kind, item, _ in found) or "nothing"
@@ -98,6 +106,8 @@ def read_description(path):
             if not line or line.startswith("#"):
                 continue
             chain, position, name = line.split(None, 2)
+            if position == "lockup":
+                continue
             chains.setdefault(int(chain), []).append((int(position), name.replace("\\", "")))
     return {chain: [name for _, name in sorted(entries)] for chain, entries in chains.items()}
 

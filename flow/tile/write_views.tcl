@@ -1,0 +1,35 @@
+# Tile timing views, one corner a session
+
+# Read the corner's cells
+# With several corners loaded, a view takes another corner's clock-to-output,
+# so each session reads exactly one.
+set corner $::env(PERM_VIEW_CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $process]
+  }
+}
+
+# Load the routed tile and its parasitics
+set results $::env(PERM_VIEW_RESULTS)
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
+
+# Read the constraints without driving cells
+# The top times the real driver of each port, and a driving cell here would be
+# counted again in every arc of the view.
+set ::env(PERM_TIMING_VIEW) 1
+set ::clock_tree_built 1
+source $::env(PERM_VIEW_PARASITICS)
+read_sdc $::env(PERM_VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# Write the views
+write_timing_model -library_name perm_tile_$corner $results/perm_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/perm_tile.lef
+}
+puts "Tile view written for the $corner corner"
