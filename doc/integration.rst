@@ -168,8 +168,8 @@ clock:
    least 8 ring_clk cycles before you raise scan_en again.
 5. Raise scan_en and shift the captured data out while the next pattern
    shifts in.
-6. To leave test, hold scan_clk low, lower scan_en and test_mode, and then
-   apply both resets as in `Resets`_, because the scan data leaves the logic
+6. To leave test, hold scan_clk low, lower scan_en, then lower test_mode, and
+   then apply both resets as in `Resets`_, because the scan data leaves the logic
    in an arbitrary state.
 
 Shift group ``g`` holds tiles ``g`` and ``g + 4`` and spine chain ``16 + g``.

@@ -2859,6 +2859,111 @@ module perm_top_tb;
     end
   endtask
 
+  // Test pin timing
+
+  // The top's implementation constraints give test_mode and scan_en four periods of the capturing shift
+  // clock, and the tile clock muxes switch on scan_en. Every change of either pin is therefore checked at
+  // the ports: scan_clk low and its next pulse at least four shift periods away, and for scan_en also
+  // both clock controllers stopped (test_mode steady for 4 ring_clk cycles, capture pulses 8 cycles past).
+  localparam real SHIFT_SETTLE_NS      = 4 * 4 * SCAN_PERIOD_NS;
+  localparam int  CONTROLLER_STOP_RING = 4;
+  localparam int  CAPTURE_DONE_RING    = 8;
+
+  logic   test_mode_seen = 0;
+  logic   scan_en_seen = 0;
+  int     test_pin_changes = 0;
+  int     test_pin_pending = 0;
+  int     test_pin_pulsed = 0;
+  real    test_pin_change_ns = 0.0;
+  string  test_pin_last = "";
+  real    test_pin_closest_ns = -1.0;
+  longint test_mode_ring_cycle = 0;
+  longint scan_en_fall_ring_cycle = 0;
+  bit     scan_en_fallen = 0;
+  int     shift_phase = 0;
+
+  function automatic void test_pin_change(input string name, input logic value);
+    string change;
+    change = $sformatf("%s %s", name, value ? "rise" : "fall");
+    test_pin_changes++;
+    test_pin_pending++;
+    test_pin_change_ns = now_ns();
+    test_pin_last      = change;
+
+    // Check that the shift clocks are stopped
+    if (scan_clk !== 1'b0) begin
+      fail($sformatf("%s with scan_clk high", change));
+    end
+
+    // Check that the clock controllers have stopped the functional clocks
+    if (name == "scan_en") begin
+      if (test_mode !== 1'b1 || ring_cycle - test_mode_ring_cycle < CONTROLLER_STOP_RING) begin
+        fail($sformatf("%s with test_mode %b for %0d ring_clk cycles, needs 1 for %0d", change, test_mode,
+                       ring_cycle - test_mode_ring_cycle, CONTROLLER_STOP_RING));
+      end
+      if (value && scan_en_fallen && ring_cycle - scan_en_fall_ring_cycle < CAPTURE_DONE_RING) begin
+        fail($sformatf("%s %0d ring_clk cycles after its fall, before the capture pulses are done (%0d)", change,
+                       ring_cycle - scan_en_fall_ring_cycle, CAPTURE_DONE_RING));
+      end
+      if (!value) begin
+        scan_en_fall_ring_cycle = ring_cycle;
+        scan_en_fallen          = 1;
+      end
+    end else begin
+      test_mode_ring_cycle = ring_cycle;
+    end
+  endfunction
+
+  always @(test_mode or scan_en) begin
+    if (running && test_mode !== test_mode_seen) begin
+      test_pin_change("test_mode", test_mode);
+    end
+    if (running && scan_en !== scan_en_seen) begin
+      test_pin_change("scan_en", scan_en);
+    end
+    test_mode_seen = test_mode;
+    scan_en_seen   = scan_en;
+  end
+
+  // Judge the pending changes at the next shift pulse
+  // The phase follows the shift clock generator, which is held clear while test_mode is low.
+  always @(posedge scan_clk or negedge test_mode) begin
+    real gap_ns;
+    if (test_mode !== 1'b1) begin
+      shift_phase = 0;
+    end
+    if (scan_clk === 1'b1 && test_pin_pending != 0) begin
+      gap_ns = now_ns() - test_pin_change_ns;
+      if (gap_ns < SHIFT_SETTLE_NS) begin
+        fail($sformatf("scan_clk pulse to shift group %0d %0.2f ns after %s, needs %0.1f ns", shift_phase, gap_ns,
+                       test_pin_last, SHIFT_SETTLE_NS));
+      end
+      if (test_pin_closest_ns < 0.0 || gap_ns < test_pin_closest_ns) begin
+        test_pin_closest_ns = gap_ns;
+      end
+      test_pin_pulsed  += test_pin_pending;
+      test_pin_pending = 0;
+    end
+    if (scan_clk === 1'b1 && test_mode === 1'b1) begin
+      shift_phase = (shift_phase + 1) % 4;
+    end
+  end
+
+  // Report the checked changes
+  // A change with no later pulse held its settle time to the end of the run, so it counts as checked.
+  function automatic void report_test_pins();
+    note($sformatf("%0d test_mode and scan_en changes checked, %0d of them before a shift pulse", test_pin_changes,
+                   test_pin_pulsed));
+    if (test_pin_pulsed != 0) begin
+      note($sformatf("closest shift pulse %0.2f ns after a change (limit %0.1f ns)", test_pin_closest_ns,
+                     SHIFT_SETTLE_NS));
+    end
+    if (test_name == "shift" && (test_pin_changes == 0 || test_pin_pulsed == 0)) begin
+      fail($sformatf("shift run checked %0d test pin changes, %0d of them before a shift pulse", test_pin_changes,
+                     test_pin_pulsed));
+    end
+  endfunction
+
   // Main
 
   initial begin
@@ -3002,6 +3107,7 @@ module perm_top_tb;
     note($sformatf("accepted %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d operands, %0d full-width vectors", accepts_seen[0],
                    accepts_seen[1], accepts_seen[2], accepts_seen[3], accepts_seen[4], accepts_seen[5],
                    accepts_seen[6], accepts_seen[7], vector_count));
+    report_test_pins();
     finish_run();
   end
 
