@@ -21,10 +21,10 @@ TILE_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clean
 
-# Synthesis maps to LVT and RVT only. SLVT is left to timing repair after
-# placement, which swaps it in on the few paths that miss.
+# Synthesis maps to all three threshold voltages. SLVT takes about a sixth
+# of the cells and is held to its 28% share by scripts/checks/slvt_share.py.
 tile-synth:
-	$(TILE_FLOW) synth DONT_USE_CELLS='$(TILE_DONT_USE) *_ASAP7_75t_SL'
+	$(TILE_FLOW) synth
 
 tile-floorplan: tile-synth
 	$(TILE_FLOW) floorplan

@@ -72,7 +72,7 @@ $(TOP_TILE_CTS_RESULTS)/perm_tile.lef $(TOP_TILE_CTS_RESULTS)/perm_tile_slow.lib
 
 # Synthesis, floorplan and placement
 top-synth: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	$(TOP_FLOW) synth DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL'
+	$(TOP_FLOW) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@echo "top netlist: $(TOP_WORK)/synth.v"
 

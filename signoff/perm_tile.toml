@@ -121,3 +121,9 @@ load_ff = 3
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# Power workload, as at the top: all groups permuting while the router solves
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
