@@ -52,23 +52,19 @@ $(TOP_TILE_EARLY_RESULTS)/perm_tile.lef $(TOP_TILE_EARLY_RESULTS)/perm_tile_slow
 	$(TOP_TILE_EARLY) do-generate_abstract CORNERS=slow
 	@echo "early tile abstract: $(TOP_TILE_EARLY_RESULTS)"
 
-# Abstract from the tile's clock tree stage, one session a corner. Its arcs
-# count the tile's own tree, which OpenSTA takes off again for ideal clocks.
-TOP_TILE_CTS_WORK    = $(TOP_ROOT)/build/perm_top/tile_cts
-TOP_TILE_CTS_RESULTS = $(TOP_TILE_CTS_WORK)/results/asap7/perm_tile/base
-TOP_TILE_CTS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_TILE_CTS_WORK) \
-  NUM_CORES=$(TOP_THREADS) ABSTRACT_SOURCE=4_cts
-
+# Views from the tile's clock tree stage, for the top's trial runs, one
+# session a corner, with the final views' constraints and estimated wires
+TOP_TILE_CTS_RESULTS = $(TOP_ROOT)/build/perm_top/tile_cts
 .PHONY: top-tile-cts
 top-tile-cts: $(TOP_TILE_CTS_RESULTS)/perm_tile.lef
 
 $(TOP_TILE_CTS_RESULTS)/perm_tile.lef $(TOP_TILE_CTS_RESULTS)/perm_tile_slow.lib $(TOP_TILE_CTS_RESULTS)/perm_tile_fast.lib &: $(TILE_RESULTS)/4_cts.odb
 	mkdir -p $(TOP_TILE_CTS_RESULTS)
-	cp $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TOP_TILE_CTS_RESULTS)/
-	$(TOP_TILE_CTS) do-generate_abstract CORNERS=slow
-	$(TOP_TILE_CTS) do-generate_abstract CORNERS=fast
-	@echo "tile abstract from the clock tree stage: $(TOP_TILE_CTS_RESULTS)"
+	for corner in slow typical fast; do \
+	  PERM_VIEW_CORNER=$$corner PERM_VIEW_STAGE=4_cts PERM_VIEW_OUT=$(TOP_TILE_CTS_RESULTS) $(TILE_VIEW) \
+	    > $(TOP_TILE_CTS_RESULTS)/views_$$corner.log 2>&1 || exit 1; \
+	  tail -n 1 $(TOP_TILE_CTS_RESULTS)/views_$$corner.log; \
+	done
 
 # Synthesis, floorplan and placement
 top-synth: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)

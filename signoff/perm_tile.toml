@@ -27,6 +27,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by placement"
 
+# Lockup latches and the unread test pin
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters the ring tree from the core tree, added by the stitch after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take scan_en as their test enable (review row DR-16), so test_mode stays on the tile's fixed port list and reaches no logic"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_prefetch_crossing.request_reg", "u_prefetch_crossing.acknowledge_reg"]
+reason = "four-phase handshake of the configuration crossing, each direction through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_prefetch_crossing.held_data[*]_reg"]
+to = ["prefetch_index[*]_reg"]
+reason = "held for the whole handshake; the core side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_write_data[30]_reg"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 0 is on the ring tree; scan_out is read only in shift mode, where every flop runs on shift_clk"
+
 # Port budgets, derived from the top's in the specification (Partitions and floorplan)
 [[timing.port]]
 name = "op_*"

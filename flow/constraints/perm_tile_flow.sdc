@@ -81,6 +81,30 @@ set_input_delay {*}$shift -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift -max 4000 -add_delay $shift_outputs
 set_output_delay {*}$shift -min 0 -add_delay $shift_outputs
 
+# Keep functional ports out of the views' shift arcs
+# In shift mode scan_en is high, so every scan flop takes SI, no functional
+# input reaches a flop, and no functional output is captured. Without these
+# false paths the view gives each lane input a shift hold arc of about 350 ps,
+# which the top would pad with thousands of hold buffers. Sign-off's shift
+# mode holds scan_en at 1 and finds none of these paths in the routed tile.
+if {[info exists ::env(PERM_TIMING_VIEW)]} {
+  set shift_live {scan_in scan_out scan_en}
+  set functional_inputs {}
+  foreach port $shift_inputs {
+    if {[lsearch -exact $shift_live [regsub {\[.*} [get_full_name $port] {}]] < 0} {
+      lappend functional_inputs $port
+    }
+  }
+  set functional_outputs {}
+  foreach port $shift_outputs {
+    if {[lsearch -exact $shift_live [regsub {\[.*} [get_full_name $port] {}]] < 0} {
+      lappend functional_outputs $port
+    }
+  }
+  set_false_path -from $functional_inputs -to [get_clocks shift_clk]
+  set_false_path -from [get_clocks shift_clk] -to $functional_outputs
+}
+
 # Configuration crossing
 # ring_clk and core_clk are asynchronous. The held data and the handshake are
 # bounded to one core_clk period, and their hold checks are dropped.

@@ -12,10 +12,15 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
-# Load the routed tile and its parasitics
+# Load the tile and its parasitics
+# The final views read the routed tile's SPEF. An early view for the top's
+# trial runs takes an earlier stage (PERM_VIEW_STAGE) with estimated wires.
 set results $::env(PERM_VIEW_RESULTS)
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set stage 6_final
+if {[info exists ::env(PERM_VIEW_STAGE)]} {
+  set stage $::env(PERM_VIEW_STAGE)
+}
+read_db $results/$stage.odb
 
 # Read the constraints without driving cells
 # The top times the real driver of each port, and a driving cell here would be
@@ -24,12 +29,21 @@ set ::env(PERM_TIMING_VIEW) 1
 set ::clock_tree_built 1
 source $::env(PERM_VIEW_PARASITICS)
 read_sdc $::env(PERM_VIEW_SDC)
+if {$stage eq "6_final"} {
+  read_spef $results/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the views
-write_timing_model -library_name perm_tile_$corner $results/perm_tile_$corner.lib
+set views $results
+if {[info exists ::env(PERM_VIEW_OUT)]} {
+  set views $::env(PERM_VIEW_OUT)
+}
+write_timing_model -library_name perm_tile_$corner $views/perm_tile_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/perm_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/perm_tile.lef
 }
 puts "Tile view written for the $corner corner"

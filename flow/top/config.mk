@@ -81,6 +81,7 @@ export SKIP_REPORT_METRICS   = 1
 export LAYER_PARASITICS_FILE  = $(TOP_HOOKS)/parasitics.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
