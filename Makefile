@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 2
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/proofs.mk
 
 .PHONY: bench bench-widths unit model check-floorplan check-placement early signoff ci
 
