@@ -19,7 +19,7 @@ TILE_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TILE_DONT_USE)' \
   $(TILE_FLOW_ARGS)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-clean
 
 # Synthesis maps to all three threshold voltages. SLVT takes about a sixth
 # of the cells and is held to its 28% share by scripts/checks/slvt_share.py.
@@ -38,7 +38,20 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_FLOW) route
 
-tile-final: tile-route
+# Swap failing paths to SLVT on the routed, filled tile, and hand the result
+# to the finishing stages as 5_route.odb
+TILE_ECO_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_4_eco.log
+$(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc
+	env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
+	  PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads $(TILE_THREADS) -exit $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+	grep "^ECO" $@
+
+tile-eco: tile-route
+	$(MAKE) --no-print-directory $(TILE_ECO_LOG)
+
+tile-final: tile-eco
 	$(TILE_FLOW) finish
 
 # Write each corner's timing view in a session of its own, so that no view

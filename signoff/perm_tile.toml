@@ -60,7 +60,7 @@ reason = "the last flop of scan chain 0 is on the ring tree; scan_out is read on
 [[timing.port]]
 name = "op_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.53]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3

@@ -32,7 +32,10 @@ set ring [at_mean_arrival ring_clk]
 # Lane edge
 set lane_inputs [get_ports {op_valid op_data[*] op_index[*]}]
 set lane_outputs [get_ports {op_ready res_valid res_data[*]}]
-set_input_delay {*}$core -max 480 $lane_inputs
+# The lane inputs get 520 ps, the top's 450 ps budget plus its port buffer and
+# wire (about 25 ps) and the derate on the top's 400 ps of tree to the tile's
+# clock pin (about 40 ps), as the top's first trial tree showed.
+set_input_delay {*}$core -max 520 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
 set_output_delay {*}$core -max 530 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
