@@ -35,3 +35,32 @@ foreach inst [$block getInsts] {
   incr members
 }
 puts "spine fence holds $members cells"
+
+# Put the core clock's gates and muxes at the spine's centre
+# core_clk drops from the north edge straight to the centre. Left to the
+# placer, these cells followed the clock controller's logic to the west end,
+# and the clock crossed 140 um of spine twice (about 300 ps of wire buffers),
+# which the derate then charged to every port path. They are held here for
+# global placement and released with the fence.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {($low + $high) / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset 0
+set held 0
+foreach pattern {u_spine_clocks.u_core_controller.u_gate.* u_spine_clocks.g_group*u_core_mux.* u_spine_clocks.u_router_gate_* u_spine_clocks.u_merge_gate_*} {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set x [expr {$centre_x + ($offset % 8 - 4) * 12 * $site_width}]
+    set y [expr {$centre_y + ($offset / 8 - 1) * $row_height}]
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr offset
+    incr held
+  }
+}
+puts "holding $held clock cells at the spine's centre"

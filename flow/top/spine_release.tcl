@@ -13,3 +13,10 @@ if {$region ne "NULL"} {
   odb::dbRegion_destroy $region
   puts "spine fence released"
 }
+
+# Free the clock cells held at the centre
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_spine_clocks.* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
