@@ -10,6 +10,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/proofs.mk
+include flow/flat.mk
 
 .PHONY: bench bench-widths unit model check-floorplan check-placement early signoff ci
 

@@ -118,6 +118,72 @@ violations. A record of each run that decided something is beside this table.
      - 8,616 after iteration 0; 2,746 at 80% of iteration 1
      - not read
      - this table
+   * - tile 4
+     - c547882
+     - 2
+     - detailed placement
+     - +3.1
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - perm_tile_cts_2.rst
+   * - tile 4
+     - c547882
+     - 2
+     - clock tree
+     - +2.5
+     - 0
+     - -0.8 against 10 ps margin
+     - not run
+     - not run
+     - not read
+     - perm_tile_cts_2.rst
+   * - tile 4
+     - c547882
+     - 2
+     - global route
+     - +0.3
+     - 0
+     - +6.0 against 10 ps margin
+     - 0
+     - not run
+     - not read
+     - perm_tile_cts_2.rst
+   * - tile 4
+     - c547882
+     - 2
+     - detailed route
+     - +63.9 (flow extraction, lane budget 520 ps)
+     - 0
+     - -23.3 (both corners loaded)
+     - 0
+     - 0 after 8 iterations
+     - 3,151 (cells and taps, fill aside)
+     - perm_tile_route_1.rst
+   * - top 3
+     - c547882
+     - 2
+     - detailed placement
+     - -0.16
+     - -0.16
+     - met (ideal clocks)
+     - 0 (trial)
+     - not run
+     - not read
+     - perm_top_place_3.rst
+   * - top 3, trial 3
+     - d8adc3d
+     - 2
+     - clock tree
+     - -46.5
+     - -2,432
+     - -11.9 against 10 ps margin
+     - not run
+     - not run
+     - not read
+     - perm_top_cts_1.rst
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -1,4 +1,4 @@
-# Tile timing ECO on the routed database
+# Tile timing ECO on the routed database, finding the swaps
 
 # Read both corners
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -12,6 +12,9 @@ foreach {corner process} {slow SS fast FF} {
 }
 
 # Load the routed tile with extracted wires
+# Extraction drops the router's min-area patches from the database, so this
+# session only finds the swaps, and eco_apply.tcl makes them on a fresh copy
+# of the routed database.
 set results $::env(PERM_ECO_RESULTS)
 read_db $results/5_3_fillcell.odb
 set ::clock_tree_built 1
@@ -20,14 +23,20 @@ read_sdc $::env(PERM_ECO_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# Repair to a margin
+# Sign-off read the routed tile's worst lane path 86 ps slower than this
+# session does, so paths are repaired to that margin.
+set margin 90
+
 # Swap the cells of failing paths to SLVT
 # An SLVT cell has the footprint and pins of its LVT and RVT twins, so the
 # swap leaves the placement and the wires as they are.
 set db [ord::get_db]
 set swapped 0
+set swaps {}
 for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
-  puts [format "ECO round %d: %d failing endpoints, worst %s ps" $round [llength $paths] \
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+  puts [format "ECO round %d: %d endpoints within %d ps, worst %s ps" $round [llength $paths] $margin \
     [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]]
   if {[llength $paths] == 0} {
     break
@@ -56,6 +65,7 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
       $inst swapMaster $twin_master
+      lappend swaps [list [$inst getName] $twin]
       incr changed
     }
   }
@@ -72,5 +82,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format end
 
-# Write the database for the finishing stages
-write_db $results/5_route.odb
+# Write the swaps for eco_apply.tcl
+set list [open $::env(PERM_ECO_SWAPS) w]
+foreach swap $swaps {
+  puts $list $swap
+}
+close $list

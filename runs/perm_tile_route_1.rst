@@ -1,0 +1,49 @@
+Tile run 4: detailed route, ECO and first sign-off
+==================================================
+
+The tile of perm_tile_cts_2.rst was routed at 8 threads. The router needed
+eight iterations, 1 h 26 min in all, most of it in the first three::
+
+   iteration   violations   time
+   0           8,638        15:53
+   1           1,335        25:12
+   2             970        20:27
+   3              77        12:28
+   4 to 7      2, 1, 1, 0    12:18
+
+With the flow's own extraction the routed tile met setup by 63.9 ps against
+the 520 ps lane budget, 64 ps better than at global route.
+
+.. image:: perm_tile_routed.png
+   :alt: Routed tile
+
+First sign-off run
+------------------
+
+The first full run (stopped after its layout and timing groups, to repair
+what they found) failed four checks:
+
+- routing: 7,755 Min_Area violations on M2 and 980 on M3 to M5, and
+  2,702 Corner_Spacing. The ECO had extracted parasitics in the session that
+  wrote 5_route.odb, and extraction drops the router's min-area patches. The
+  ECO now finds its swaps in one session and makes them on a fresh copy of the
+  routed database in another (flow/tile/eco_apply.tcl).
+- slack: setup -22.0 ps at SS in func and capture, op_index[93] to
+  head_match_reg/D, 2 of 7,200 endpoints. Sign-off reads this path 86 ps
+  slower than the flow's extraction, partly through a shift hold buffer on
+  the lane input. The ECO swaps the path's cells to SLVT until the flow sees
+  90 ps of slack: 54 swaps took it from 63.9 to 81.4 ps.
+- electrical: scan_out[0] and scan_out[1] had no port buffer, because the
+  stitch hands each scan output to its chain's last flop. The ECO inserts a
+  BUFx2 at each port and routes the two nets again.
+- lvs: three short M2 segments (3 nm, with no extension at one end) are
+  narrower in the GDS than in the database, at 46.734 19.017, 56.994 40.383
+  and 74.676 55.737 um.
+
+It passed lock, design, size, structure, placement, equiv, grid, crossings,
+coverage, parasitics, corners, bench, constrained, clocks, exceptions, sdc,
+rtl, power and ir. Hold met in every mode at both corners.
+
+The ECO's first detailed route stopped with DRT-1231 (res_data[47]_reg/SE
+without an access point) beside a new scan output buffer. Every signal net of
+the cells within 3 um of a new buffer is now routed again.
