@@ -784,14 +784,15 @@ flow/top/outline.tcl):
      - 8.208 um
      - the plan's 8 um on the placement grid
    * - Spine height
-     - 30.24 um
-     - the spine's cell area (2,850 um2 at 27% density across the die); the
-       beat wiring alone needs 16.6 um at W = 2
+     - 38.61 um
+     - the spine's cell area (2,850 um2 at 21% density across the die); the
+       beat wiring alone needs 16.6 um at W = 2, and at 27% (30.24 um) the
+       spine's horizontal layers overflowed beside the centre
    * - Port buffer strips
      - 4.05 um
      - 4 um on the row grid
    * - Die
-     - 363.3 x 183.1 um, 1.98:1
+     - 363.3 x 191.4 um, 1.90:1
      - the sum of the above
 
 The first estimates were:
@@ -1053,8 +1054,10 @@ width between a spine register and a tile register.
      - Budget
      - Derivation
    * - op_valid, op_data, op_index
-     - input 480 ps
-     - Top input delay 450 ps plus 30 ps in the strip
+     - input 520 ps
+     - Top input delay 450 ps, about 25 ps for the top's port buffer and
+       wire, and about 40 ps for the derate on the top's tree to the tile's
+       clock pin, which the tile alone does not see
    * - op_ready, res_valid, res_data
      - output 530 ps
      - Top output delay 500 ps plus 30 ps in the strip
