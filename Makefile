@@ -52,12 +52,21 @@ early:
 	signoff run signoff/perm_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/perm_top.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v
 
-# Every level from a clean checkout, through the stages that exist so far
+# Every level from a clean checkout: both flows, the sign-off command at both
+# levels, then the project's own checks on the final databases
+SIGNOFF_RUN_CORES ?= 4
 signoff:
 	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory top-place
-	$(MAKE) --no-print-directory check-floorplan check-placement
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/perm_tile.toml -j $(SIGNOFF_RUN_CORES)
+	signoff run signoff/perm_top.toml -j $(SIGNOFF_RUN_CORES)
+	$(MAKE) --no-print-directory own-checks shift-ports flat-timing scan-shift-final
+
+# Flush every chain of both final netlists
+.PHONY: scan-shift-final
+scan-shift-final:
+	test -f $(TILE_RESULTS)/6_final.odb -a -f $(TOP_RESULTS)/6_final.odb
+	bash tests/sim/scan_shift.sh tile top
 
 # Continuous integration
 # Each step logs to its own file and leaves a stamp, so that independent steps
@@ -109,3 +118,14 @@ ci:
 	failed=$$(ls $(CI_DIR)/*.fail 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
+
+# Hand-off views of both levels
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)/perm_tile $(HANDOFF_DIR)/perm_top
+	cp $(addprefix $(TILE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc perm_tile.lef \
+	  perm_tile_slow.lib perm_tile_typical.lib perm_tile_fast.lib scan_chains.txt) $(HANDOFF_DIR)/perm_tile/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.txt) $(HANDOFF_DIR)/perm_top/
+	cp flow/constraints/perm_top_func.sdc flow/constraints/perm_top_shift.sdc flow/constraints/perm_top_capture.sdc $(HANDOFF_DIR)/perm_top/
+	@echo "hand-off views: $(HANDOFF_DIR)"
