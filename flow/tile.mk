@@ -38,29 +38,17 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_FLOW) route
 
-# Swap failing paths to SLVT on the routed, filled tile, buffer the scan
-# outputs, and hand the result to the finishing stages as 5_route.odb. A pin
-# that the router finds without access point (DRT-1231) is listed in
-# 5_4_eco_access.txt beside the routed database, and its cell's nets are
-# routed again in the next attempt.
+# Swap failing paths to SLVT on the routed, filled tile, and hand the result
+# to the finishing stages as 5_route.odb. Extraction drops the router's
+# patches, so the swaps are found in one session and made in another.
 TILE_ECO_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_4_eco.log
 TILE_ECO = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
   PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PERM_ECO_SWAPS=$(TILE_RESULTS)/5_4_eco_swaps.txt \
-  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
-  PERM_ECO_FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L" \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   openroad -no_splash -threads $(TILE_THREADS) -exit
 $(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl $(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
-	for attempt in 1 2 3; do \
-	  if $(TILE_ECO) $(TILE_ROOT)/flow/tile/eco_apply.tcl > $@.apply 2>&1; then \
-	    cat $@.apply >> $@.tmp; break; \
-	  fi; \
-	  cat $@.apply >> $@.tmp; \
-	  grep -o 'DRT-1231\] Pin [^ ]* ' $@.apply | awk '{print $$3}' >> $(TILE_RESULTS)/5_4_eco_access.txt; \
-	  test $$attempt -lt 3 -a -s $(TILE_RESULTS)/5_4_eco_access.txt || exit 1; \
-	  echo "ECO attempt $$attempt: pins without access: $$(sort -u $(TILE_RESULTS)/5_4_eco_access.txt | tr '\n' ' ')"; \
-	done
+	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
 	mv $@.tmp $@
 	grep "^ECO" $@
 

@@ -33,9 +33,8 @@ what they found) failed four checks:
   slower than the flow's extraction, partly through a shift hold buffer on
   the lane input. The ECO swaps the path's cells to SLVT until the flow sees
   90 ps of slack: 54 swaps took it from 63.9 to 81.4 ps.
-- electrical: scan_out[0] and scan_out[1] had no port buffer, because the
-  stitch hands each scan output to its chain's last flop. The ECO inserts a
-  BUFx2 at each port and routes the two nets again.
+- electrical: scan_out[0] and scan_out[1] have no port buffer, because the
+  stitch hands each scan output to its chain's last flop.
 - lvs: three short M2 segments (3 nm, with no extension at one end) are
   narrower in the GDS than in the database, at 46.734 19.017, 56.994 40.383
   and 74.676 55.737 um.
@@ -44,6 +43,9 @@ It passed lock, design, size, structure, placement, equiv, grid, crossings,
 coverage, parasitics, corners, bench, constrained, clocks, exceptions, sdc,
 rtl, power and ir. Hold met in every mode at both corners.
 
-The ECO's first detailed route stopped with DRT-1231 (res_data[47]_reg/SE
-without an access point) beside a new scan output buffer. Every signal net of
-the cells within 3 um of a new buffer is now routed again.
+An ECO that also buffered the scan outputs was tried. Its detailed route
+stopped with DRT-1231 (res_data[47]_reg/SE without an access point, far from
+any change). With that cell's nets and the new buffers' neighbours routed
+again, the router had 706 violations after its first iteration and 10 after
+its fifth, held at 10 in the sixth, and was stopped after about an hour. The ECO now only swaps cells, which needs no routing, and the scan
+output buffers belong in the stitch of the next placement.
