@@ -184,6 +184,17 @@ violations. A record of each run that decided something is beside this table.
      - not run
      - not read
      - perm_top_cts_1.rst
+   * - tile 4, ECO
+     - fa90a90
+     - 2
+     - sign-off (SIGNOFF FAIL, 24 passed; slack and electrical failed)
+     - -21.5 (sign-off, SS)
+     - -41.7 over 2 endpoints
+     - -6.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off deck, 258 rules)
+     - 3,124.5
+     - perm_tile_route_1.rst, perm_tile_signoff_1.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -49,3 +49,40 @@ any change). With that cell's nets and the new buffers' neighbours routed
 again, the router had 706 violations after its first iteration and 10 after
 its fifth, held at 10 in the sixth, and was stopped after about an hour. The ECO now only swaps cells, which needs no routing, and the scan
 output buffers belong in the stitch of the next placement.
+
+Sign-off of the final tile
+--------------------------
+
+The full run on the ECO's database (commit fa90a90, kept in
+perm_tile_signoff_1.txt) ended SIGNOFF FAIL with 24 checks passed. Routing,
+LVS and DRC (0 violations of 258 rules) now pass. Two checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - First run
+     - Final run
+   * - Setup WNS at SS
+     - -22.0 ps (op_index[93])
+     - -21.5 ps (op_index[56])
+   * - Hold WNS
+     - met
+     - -6.6 ps at FF (ctl_launch to entry_valid[0]_reg)
+   * - Routing violations
+     - 10,681 (patches dropped)
+     - 0
+   * - Static IR drop
+     - not read
+     - 0.455% (limit 0.6%)
+   * - Power, test=peak at TT
+     - not read
+     - 10.8 mW
+   * - Mutants caught
+     - not run
+     - 27 of 30, control 18 of 20
+
+The swaps moved the flow's worst lane path, but sign-off's worst lane path is
+a different bit and barely moved, while the faster cells cost hold on the
+short ctl_launch path. Both misses and the scan output buffers stand in
+signoff/pending.
