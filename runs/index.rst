@@ -195,6 +195,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 (sign-off deck, 258 rules)
      - 3,124.5
      - perm_tile_route_1.rst, perm_tile_signoff_1.txt
+   * - top 4
+     - 579d793
+     - 2
+     - detailed route, GDS
+     - -25.6 after the tree; -71.1 at global route (flow)
+     - -994 after the tree
+     - met against the 10 ps margin (flow)
+     - 0
+     - 0 after 7 iterations
+     - not read
+     - perm_top_route_1.rst
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -14,6 +14,8 @@ TILE_LIB_SLOW     ?= $(TILE_ABSTRACT_DIR)/perm_tile_slow.lib
 TILE_LIB_FAST     ?= $(TILE_ABSTRACT_DIR)/perm_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+TILE_GDS          ?= $(TILE_ABSTRACT_DIR)/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Sources
 # The tiles come in as their abstract, and the three wrappers as their cell versions.
@@ -87,3 +89,6 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl

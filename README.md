@@ -10,12 +10,13 @@ rows of tiles holds sixteen 8-input middle networks, the merge router, the
 configuration ring's last node, the clock controllers and the staggered shift
 clock generator.
 
-![Routed tile](runs/perm_tile_routed.png)
+![Routed top level](runs/perm_top_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS and has had its full
 sign-off run (SIGNOFF FAIL: 24 checks pass, slack and electrical fail, both in
-signoff/pending). The top with its eight tiles is routed with no violations;
-its full sign-off run is the next step (see [What is open](#what-is-open)).
+signoff/pending). The top with its eight tiles is routed with no violations
+and written to GDS; its full sign-off run had not ended at this stop (see
+[What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -32,8 +33,8 @@ Sign-off figures are the sign-off command's own.
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | 0.455% (VSS), 0.404% (VDD) | fa90a90 |
 | Tile power, test=peak, TT | recorded | 10.8 mW | fa90a90 |
 | Top setup after the tree, SS (flow) | 0 ps at sign-off | -25.6 ps, 128 endpoints (tile op_index pins) | 579d793 |
-| Top detailed route | 0 violations | 0 after 7 iterations (2 h 3 min at 8 threads) | 579d793 |
-| Top sign-off | SIGNOFF PASS | not run yet | |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (2 h 3 min at 8 threads); GDS written | 579d793, runs/perm_top_route_1.rst |
+| Top sign-off | SIGNOFF PASS | running at this stop, no result yet | |
 | Partitioned latency | at most 5 cycles | 5 | bench, fa90a90 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, fa90a90 |
 | Partitioned interval per group | 1 cycle | 1 | bench, fa90a90 |
@@ -149,10 +150,12 @@ Open:
   entry_valid[0]_reg after the ECO's SLVT swaps, and the two unbuffered scan
   outputs (electrical). The ECO (flow/tile/eco.tcl) swaps cells only; an ECO
   with new buffers did not route clean.
-- The top (perm_top) is routed with 0 violations (579d793) but not finished
-  to GDS at this stop, and its full `signoff run` has not run. After its tree
-  the flow saw setup -25.6 ps on 128 tile op_index pins; sign-off has not
-  judged it.
+- The top (perm_top) is routed with 0 violations and written to GDS (files
+  of 579d793, with the finishing fixes of the landing commit), but its full
+  `signoff run` had not ended at this stop. After its tree the flow saw setup
+  -25.6 ps on 128 tile op_index pins; sign-off has not judged it. The top's
+  synthesis netlist in build/ is a rerun made with the final tile views (see
+  runs/perm_top_route_1.rst).
 - Not yet run on the final top: idle power, shift-mode IR, flat timing, the
   top's scan shift and capture-pulse simulations, and the shift-mode and
   func-mode IR and hold reports at SS and FF.
