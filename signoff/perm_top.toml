@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by placement"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a spine scan chain enters the ring tree from the core tree, added by the stitch after placement"
+
 # Scan ports, timed against their group's shift clock in shift mode
 [[timing.port]]
 name = "scan_*"

@@ -34,7 +34,7 @@ Sign-off figures are the sign-off command's own.
 | Tile power, test=peak, TT | recorded | 10.8 mW | fa90a90 |
 | Top setup after the tree, SS (flow) | 0 ps at sign-off | -25.6 ps, 128 endpoints (tile op_index pins) | 579d793 |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations (2 h 3 min at 8 threads); GDS written | 579d793, runs/perm_top_route_1.rst |
-| Top sign-off | SIGNOFF PASS | running at this stop, no result yet | |
+| Top sign-off | SIGNOFF PASS | stopped unfinished at this stop: lock, design, placement, size, grid, equiv, bench, coverage, parasitics and corners passed; structure (one lockup latch, now listed), macros, electrical, slack and crossings failed, each in signoff/pending | 0bb925a |
 | Partitioned latency | at most 5 cycles | 5 | bench, fa90a90 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, fa90a90 |
 | Partitioned interval per group | 1 cycle | 1 | bench, fa90a90 |
@@ -140,7 +140,7 @@ Closed:
   fail on a bad input.
 - The testbench checks the settle time of test_mode and scan_en, which the top
   flow SDC's multicycle path relies on.
-- `bash .ci/run` on a clean clone of e8b4b94: 12 passed, 0 failed in about 21
+- `bash .ci/run` on a clean clone of a0ea179: 12 passed, 0 failed in about 20
   minutes.
 
 Open:
@@ -152,8 +152,16 @@ Open:
   with new buffers did not route clean.
 - The top (perm_top) is routed with 0 violations and written to GDS (files
   of 579d793, with the finishing fixes of the landing commit), but its full
-  `signoff run` had not ended at this stop. After its tree the flow saw setup
-  -25.6 ps on 128 tile op_index pins; sign-off has not judged it. The top's
+  `signoff run` was stopped unfinished when this stop began. Before that it
+  passed lock, design, placement, size, grid, equiv, bench, coverage,
+  parasitics and corners, and failed structure (the spine's lockup latch,
+  now listed under [[allow]] but not rerun), macros (the tile LEF was
+  rewritten after the top was built), electrical (354 pins over the 0.32 ns
+  slew limit at SS, three unbuffered scan outputs), slack (scan ports in func
+  and capture: setup -168.9 ps, output setup -300.9 ps, hold -38.0 ps) and
+  crossings (15 unlisted, the resets and the spine's configuration
+  handshake). Routing, DRC, LVS, power, IR, gatesim, mutants and the
+  shift-mode timing were not reached. The top's
   synthesis netlist in build/ is a rerun made with the final tile views (see
   runs/perm_top_route_1.rst).
 - Not yet run on the final top: idle power, shift-mode IR, flat timing, the
