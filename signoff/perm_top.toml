@@ -40,12 +40,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a spine scan chain enters the ring tree from the core tree, added by the stitch after placement"
 
-# Scan ports, timed against their group's shift clock in shift mode
+# Scan ports: timed against their group's shift clock in shift mode; in func
+# and capture mode they carry no data and keep a core_clk budget of 100 ps
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -61,6 +62,36 @@ load_ff = 3
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# Clock-domain crossings of the spine
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_spine_core_reset.u_sync.first_stage"]
+reason = "asynchronous core reset into its two-stage synchronizer; the tiles get the registered synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_spine_ring_reset.u_sync.first_stage"]
+reason = "asynchronous ring reset into its two-stage synchronizer; the tiles get the registered synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine_config.u_crossing.request_reg", "u_spine_config.u_crossing.acknowledge_reg"]
+reason = "four-phase handshake of the spine's configuration crossing, each direction through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine_config.u_crossing.held_data[*]_reg"]
+to = ["u_spine_config.core_data[*]_reg"]
+reason = "held for the whole handshake; the core side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spine_config.u_crossing.u_acknowledge_sync.second_stage", "u_tile*.scan_out"]
+to = ["scan_out"]
+reason = "the chains end on ring-tree flops; scan_out is read only in shift mode, where every flop runs on its group's shift clock"
 
 # Power workload: all groups permuting while the router solves a prefetch
 [power]

@@ -74,9 +74,17 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
+# Scan ports in func and capture mode
+# They carry no data there, and keep the sign-off modes' core_clk budget of
+# 100 ps, so that repair sees the same paths as sign-off.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
 # Shift timing of every port
-# The scan ports carry data only in shift, so they are timed on the shift
-# clocks alone.
+# The scan ports carry data only in shift, where they are timed on the shift
+# clocks.
 # Each port is timed on the shift clock of the group that it meets: lane
 # group t and chains 2t and 2t+1 on tile t's, chain 16+g on group g's, the
 # ring input on group 0's and the ring output on group 3's.

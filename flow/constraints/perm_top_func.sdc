@@ -38,11 +38,13 @@ set_output_delay {*}$core -max 500 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
 # Scan ports
-# The chains pass through functional registers, so the scan ports keep a
-# core_clk budget here as well.
-set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+# With scan_en at 0 no scan input is selected and the tester reads no scan
+# output, so the scan ports carry no data in this mode. They keep a core_clk
+# budget of 100 ps only so that every port stays constrained and keeps its
+# hold check.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Configuration ring

@@ -35,7 +35,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 # Synthesis, with the tile's script
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(PERM_ROOT)/flow/synth/synth.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 900
+# The top's first route read -110 ps at global route before repair with the
+# logic mapped for 900 ps: the spine's wires need more of the period.
+export ABC_CLOCK_PERIOD_IN_PS = 800
 export PERM_ICG_CELL          = ICGx2_ASAP7_75t_L
 export PERM_ICG_MIN_FLOPS     = 8
 
@@ -86,6 +88,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+# Slew and capacitance repair to 80% of the limits. With no margin, the first
+# routed top had 354 pins over the 320 ps slew limit at SS (worst 422 ps)
+# after extraction and the 5% derates.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4

@@ -214,7 +214,23 @@ foreach group {0 1 2 3} {
     incr position
   }
 
-  # Hand the tie's loads to the last flop
+  # Buffer the chain's end ahead of the port
+  # The last flop's output also drives functional logic, and timing repair
+  # removed the port buffer that the flow put there before the stitch, which
+  # left the port on that net. The port's net is kept from repair, which keeps
+  # the buffer. A kept buffer would stop hold repair on the flop's own net
+  # (RSZ-3009).
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $buffered
+  set box [$previous_inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set previous $buffered
+
+  # Hand the tie's loads to the chain's end
   set tie [scan_output_tie $scan_out]
   set tie_net [[$tie findITerm L] getNet]
   foreach iterm [$tie_net getITerms] {
@@ -227,6 +243,7 @@ foreach group {0 1 2 3} {
     $bterm disconnect
     $bterm connect $previous
   }
+  $previous setDoNotTouch 1
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $tie_net
   puts "Scan stitch: chain $chain, shift group $group, $position flops, $latches lockup latches"
