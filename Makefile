@@ -60,7 +60,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/perm_tile.toml -j $(SIGNOFF_RUN_CORES)
 	signoff run signoff/perm_top.toml -j $(SIGNOFF_RUN_CORES)
-	$(MAKE) --no-print-directory own-checks shift-ports flat-timing scan-shift-final
+	$(MAKE) --no-print-directory own-checks shift-ports flat-timing scan-shift-final ir-hold-reports
 
 # Flush every chain of both final netlists
 .PHONY: scan-shift-final

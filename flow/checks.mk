@@ -89,3 +89,12 @@ own-capture-pulses:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  bash $(CHECKS_ROOT)/tests/sim/capture_pulses.sh $(CHECK_CAPTURE_LEVELS) 2>&1 | tee $(CHECKS_DIR)/capture_pulses.log
+
+# Shift- and func-mode drop at SS and FF, and the hold reports of the full
+# sign-off runs, for the hand-off
+.PHONY: ir-hold-reports
+ir-hold-reports:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; cd $(CHECKS_ROOT) && python3 scripts/checks/ir_hold_reports.py \
+	  --tile-odb $(CHECK_TILE_ODB) --top-odb $(CHECK_TOP_ODB) \
+	  --out $(CHECKS_ROOT)/build/handoff/reports --jobs $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/ir_hold_reports.log
