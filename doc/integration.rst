@@ -173,5 +173,10 @@ clock:
    in an arbitrary state.
 
 Shift group ``g`` holds tiles ``g`` and ``g + 4`` and spine chain ``16 + g``.
+
+Outside shift mode the scan ports carry no data, because scan_en is low and
+no flop takes its scan input. The block's func and capture constraints still
+give them a core_clk budget of 100 ps each way, so that every port is timed,
+and you need not time them in those modes.
 The chain lengths are given in the scan chain description that scan insertion
 writes.

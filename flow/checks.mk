@@ -26,7 +26,7 @@ CHECK_TOP_SDC     ?= $(addprefix $(CHECK_CONSTRAINTS)/perm_top_,func.sdc shift.s
 
 CHECK_CAPTURE_LEVELS ?= rtl tile top
 
-OWN_CHECKS = idle-power shift-ir slvt clock-slew floorplan four-state capture-pulses
+OWN_CHECKS = idle-power shift-ir slvt clock-slew floorplan four-state capture-pulses mutant-widths
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -89,6 +89,12 @@ own-capture-pulses:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  bash $(CHECKS_ROOT)/tests/sim/capture_pulses.sh $(CHECK_CAPTURE_LEVELS) 2>&1 | tee $(CHECKS_DIR)/capture_pulses.log
+
+# The launch-space survivor of the sign-off mutants, caught at W = 8
+own-mutant-widths:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; BENCH_JOBS=$(CHECKS_THREADS) MUTANT_WORK=$(CHECKS_DIR)/mutant_widths \
+	  bash $(CHECKS_ROOT)/tests/sim/mutant_tests.sh 2>&1 | tee $(CHECKS_DIR)/mutant_widths.log
 
 # Shift- and func-mode drop at SS and FF, and the hold reports of the full
 # sign-off runs, for the hand-off
