@@ -155,7 +155,7 @@ violations. A record of each run that decided something is beside this table.
      - c547882
      - 2
      - detailed route
-     - +63.9 (flow extraction, lane budget 520 ps)
+     - +63.9 (an ECO session that never read its SPEF; sign-off read -22.6, see perm_tile_eco_2.rst)
      - 0
      - -23.3 (both corners loaded)
      - 0
@@ -206,6 +206,28 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations
      - not read
      - perm_top_route_1.rst
+   * - tile 4, ECO 2 (branch tile-eco-2)
+     - e8edb4a
+     - 2
+     - ECO detailed route, stopped twice at DRT-1231
+     - +5.0 in its own session, not routed
+     - not read
+     - +1.9 in its own session
+     - not run
+     - not reached
+     - not read
+     - perm_tile_eco_2.rst
+   * - top 5
+     - 233569c
+     - 2
+     - detailed route, GDS, full sign-off
+     - -2.9 after the tree; -49.6 at global route (flow); sign-off in perm_top_signoff_2.txt
+     - -4,686 at global route (flow)
+     - met against the 10 ps margin (flow)
+     - 0
+     - 0 after 8 iterations
+     - 51,657 um2 design area at route
+     - perm_top_route_2.rst, perm_top_signoff_2.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
