@@ -438,7 +438,7 @@ def check_top(path, settings, tile_block, tile_flops):
 
 
 def next_scan_hop(net, chain, depth=0):
-    """Find where a scan net leads: a scan input, a tile's chain, or the chain's port."""
+    """Find where a scan net leads: a scan input, a lockup latch, a tile's chain, or the chain's port."""
     if any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
         return "end", None
     buffers = []
@@ -447,18 +447,26 @@ def next_scan_hop(net, chain, depth=0):
         pin = iterm.getMTerm().getName()
         if pin == "SI":
             return "flop", iterm
+        if pin == "D" and inst.getMaster().getName().startswith("DLL"):
+            return "latch", iterm
         if inst.getMaster().isBlock() and pin.startswith("scan_in"):
             return "tile", iterm
         if pin == "A" and inst.getMaster().getName().startswith("BUF"):
             buffers.append(inst)
-    # Buffers on a scan net may lead on to the chain or into functional logic
-    for inst in buffers if depth < 8 else []:
+    # Buffers on a scan net may lead on to the chain or into functional logic.
+    # The chain's port wins, since a last flop's functional buffers can reach
+    # other scan nets. Hold repair put eight buffers ahead of a spine chain's
+    # port buffer.
+    found = []
+    for inst in buffers if depth < 32 else []:
         far = inst.findITerm("Y").getNet()
         if far is not None:
             kind, iterm = next_scan_hop(far, chain, depth + 1)
-            if kind is not None:
+            if kind == "end":
                 return kind, iterm
-    return None, None
+            if kind is not None:
+                found.append((kind, iterm))
+    return found[0] if found else (None, None)
 
 
 def check_chains(block, tiles):
@@ -494,6 +502,9 @@ def check_chains(block, tiles):
             if kind == "tile":
                 groups.add(trace_shift_edge(block, inst.findITerm("shift_clk")))
                 output = inst.findITerm(iterm.getMTerm().getName().replace("scan_in", "scan_out"))
+            elif kind == "latch":
+                # A lockup latch passes the bit on, and is no scan flop
+                output = inst.findITerm("Q")
             else:
                 groups.add(trace_shift_edge(block, inst.findITerm("CLK")))
                 length += 1
