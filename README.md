@@ -12,10 +12,10 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not signed off**. The tile is routed to GDS and has had its full
-sign-off run (SIGNOFF FAIL: 24 checks pass, slack and electrical fail, both in
-signoff/pending). The top with its eight tiles is routed with no violations
-and written to GDS; its full sign-off run had not ended at this stop (see
+The design is **not signed off**. Both levels are routed to GDS and have had
+their full sign-off runs. The tile (fa90a90) ended SIGNOFF FAIL with 24 checks
+passed, and the top (run 5, sign-off at 2376b14) ended SIGNOFF FAIL with 21
+passed. Every miss stands in signoff/pending with its figure (see
 [What is open](#what-is-open)).
 
 ## Targets and results
@@ -32,24 +32,30 @@ Sign-off figures are the sign-off command's own.
 | Tile routing, LVS, DRC | clean | routing 0, LVS pass, DRC 0 of 258 rules | fa90a90 |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | 0.455% (VSS), 0.404% (VDD) | fa90a90 |
 | Tile power, test=peak, TT | recorded | 10.8 mW | fa90a90 |
-| Top setup after the tree, SS (flow) | 0 ps at sign-off | -25.6 ps, 128 endpoints (tile op_index pins) | 579d793 |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (2 h 3 min at 8 threads); GDS written | 579d793, runs/perm_top_route_1.rst |
-| Top sign-off | SIGNOFF PASS | stopped unfinished at this stop: lock, design, placement, size, grid, equiv, bench, coverage, parasitics and corners passed; structure (one lockup latch, now listed), macros, electrical, slack and crossings failed, each in signoff/pending | 0bb925a |
+| Setup, top, sign-off, SS | 0 ps | -41.8 ps, 186 of 10,307 endpoints (spine router and beat paths), func and capture | 2376b14, runs/perm_top_signoff_2.txt |
+| Hold, top, sign-off, every mode | 0 ps | -0.8 ps at FF, 2 endpoints (spine merge network) | 2376b14 |
+| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 2 pins over at SS (worst 0.3265 ns); 20 clock pins over (worst 143.3 ps) | 2376b14 |
+| Static IR drop, top | at most 1.8% (its share) | VDD 3.34%, VSS 2.78% | 2376b14 |
+| Top routing, LVS, DRC | clean | routing pass, LVS pass, DRC 7 markers of V5.M5.EN.1 (148 of 740 windows drawn) | 2376b14 |
+| Top power, test=peak, TT | recorded | 94.6 mW for the block (top cells 8.2 mW, tiles 8 x 10.8 mW) | 2376b14, make own-idle-power |
+| Top detailed route and GDS | 0 violations | 0 after 8 iterations (2 h 1 min at 12 threads); GDS written | 233569c, runs/perm_top_route_2.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; ir, drc, clocks, levels failed, slack and electrical open, crossings and macros failed only on stale pending rows, since removed | 2376b14, runs/perm_top_signoff_2.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, fa90a90 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, fa90a90 |
 | Partitioned interval per group | 1 cycle | 1 | bench, fa90a90 |
 | Full-width interval | 16 / W = 8 cycles | 8 | bench, fa90a90 |
 | Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | fa90a90 |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 2376b14 |
 | Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | ffe6290 |
-| SLVT share | at most 28% of cells | tile 15.9%, top 9.6%, block 15.0% (scripts/checks/slvt_share.py, top after its tree) | fa90a90 |
+| SLVT share | at most 28% of cells | tile 15.9%, top 10.4%, block 15.10% (scripts/checks/slvt_share.py on both final databases) | 233569c |
 | Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | fa90a90, check_floorplan.py |
-| Channels between tiles | at most 12 um | 8.208 um | 579d793 |
-| Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 579d793 |
-| Shift edge share | at most 30% of flops | 25.9% at the last measured placement | 3562334 |
-| Idle power | at most 15% of peak | not run (scripts/checks/idle_power.py needs the final top) | |
-| Shift-mode IR drop | within the shares | not run (scripts/checks/shift_ir.py needs the final top) | |
+| Channels between tiles | at most 12 um | 8.208 um | 233569c |
+| Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 233569c |
+| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 233569c |
+| Idle power | at most 15% of peak | 2.82 mW, 3.0% of the 94.6 mW peak | 233569c |
+| Shift-mode IR drop | within the shares | tile 0.047%, top 2.471% (limit 1.8%), at 24.6 mW | 233569c |
 | Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | e8b4b94 |
-| Flat timing across levels | 0 ps | not run (make flat-timing needs the final top) | |
+| Flat timing across levels | 0 ps | setup -41.9 ps at SS func (tile boundary -40.6 ps); hold -11.1 ps func TT, -57.1 ps shift FF at the top's output ports | 233569c, make flat-timing |
 | Scan chains flushed, tile final netlist | every bit | 2 chains, 1,786 and 1,783 flops, 11 of 11 bits each | fa90a90 |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | pass (RTL and tile netlist) | fa90a90 |
 
@@ -79,11 +85,12 @@ Other targets:
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top flow, in build/perm_top |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
-| `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state and capture-pulse checks |
+| `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
+| `make ir-hold-reports` | shift- and func-mode IR drop at SS and FF, and the hold reports of both modes, in build/handoff/reports |
 | `make shift-ports` | the structural proof of the tile views' shift-mode false paths |
 | `make flat-timing` | both netlists flat with their SPEF, every mode and corner |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
-| `make signoff` | both flows, `signoff run` at both levels, then every own check |
+| `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain descriptions in build/handoff |
 
 The own simulations are in tests/sim: `four_state.sh` (no control output
@@ -124,59 +131,64 @@ Closing note for this stop. Figures name the commit whose files made the run.
 Closed:
 
 - RTL freeze, declared above at c547882, with coverage in CI.
-- The tile (perm_tile) is routed to GDS with its views (LEF, and Liberty at
-  slow, typical and fast, one corner a session, without driving cells and
-  without shift arcs on functional ports, which tests/timing/shift_ports.py
-  proves). Its full `signoff run` (fa90a90) ended SIGNOFF FAIL with 24
-  checks passed, among them routing, LVS, DRC, IR (0.455%), power (10.8 mW),
-  gatesim, equiv, crossings and mutants.
-- Scan: chains stitched by placement, lockup latches (DLLx1) where a chain
-  enters the ring tree, buffered scan inputs, the chain description written
-  by the flow, and a shift simulation that flushes both tile chains on the
-  final tile netlist.
-- The own scripts exist and are in `make signoff`: idle power, shift-mode IR,
-  SLVT share, clock-path slew, floorplan, four-state, capture pulses, the
-  shift-port proof, flat timing and the final scan shift. Each was seen to
-  fail on a bad input.
-- The testbench checks the settle time of test_mode and scan_en, which the top
-  flow SDC's multicycle path relies on.
-- `bash .ci/run` on a clean clone of a0ea179: 12 passed, 0 failed in about 20
-  minutes.
+- Both levels are routed to GDS and have had their full `signoff run`. The
+  tile (fa90a90) ended SIGNOFF FAIL with 24 checks passed. The top, rebuilt
+  from synthesis as run 5 (flow files of 233569c, the tile of fa90a90), routed
+  with 0 violations and ended SIGNOFF FAIL at 2376b14 with 21 checks passed,
+  among them equiv, LVS, routing, power, gatesim, mutants (29 of 30, 20 of
+  20), coverage, structure, placement, grid, constrained, exceptions and sdc.
+- The first top run's misses are fixed in run 5: the tile LEF matches
+  (macros), the spine's crossings are listed (crossings), the spine's scan
+  outputs are buffered, slew misses at SS fell from 354 pins to 2, and the
+  scan ports' func and capture budgets no longer fail. Those two checks
+  failed in the full run only because their pending rows still stood; the
+  rows are removed.
+- Own scripts on the final databases (233569c): idle power 3.0% of peak
+  (pass), SLVT share 15.10% (pass), floorplan 25 of 25 (pass, after the chain
+  walk learned to pass lockup latches and long hold buffer chains; seen to
+  fail with a lockup latch disconnected), four-state and capture pulses
+  (pass). The W = 8 mutant check catches the launch-space survivor.
+- `bash .ci/run` on a clean clone of 4dcad47: 12 passed, 0 failed.
 
 Open:
 
-- Tile sign-off misses, in signoff/pending: setup -21.5 ps at SS on two lane
-  index paths into the tag compare, hold -6.6 ps at FF on ctl_launch to
-  entry_valid[0]_reg after the ECO's SLVT swaps, and the two unbuffered scan
-  outputs (electrical). The ECO (flow/tile/eco.tcl) swaps cells only; an ECO
-  with new buffers did not route clean.
-- The top (perm_top) is routed with 0 violations and written to GDS (files
-  of 579d793, with the finishing fixes of the landing commit), but its full
-  `signoff run` was stopped unfinished when this stop began. Before that it
-  passed lock, design, placement, size, grid, equiv, bench, coverage,
-  parasitics and corners, and failed structure (the spine's lockup latch,
-  now listed under [[allow]] but not rerun), macros (the tile LEF was
-  rewritten after the top was built), electrical (354 pins over the 0.32 ns
-  slew limit at SS, three unbuffered scan outputs), slack (scan ports in func
-  and capture: setup -168.9 ps, output setup -300.9 ps, hold -38.0 ps) and
-  crossings (15 unlisted, the resets and the spine's configuration
-  handshake). Routing, DRC, LVS, power, IR, gatesim, mutants and the
-  shift-mode timing were not reached. The top's
-  synthesis netlist in build/ is a rerun made with the final tile views (see
-  runs/perm_top_route_1.rst).
-- Not yet run on the final top: idle power, shift-mode IR, flat timing, the
-  top's scan shift and capture-pulse simulations, and the shift-mode and
-  func-mode IR and hold reports at SS and FF.
-- The tile's lane input budget was raised from 480 to 520 ps after the top's
-  first trial tree; the scan output buffers belong in the stitch of the next
-  placement.
-- Mutant survivors of the tile's final run (27 of 30 and 18 of 20 caught),
-  without a test aimed at them yet: in perm_tile_operand_buffer.sv the
-  launch-space term stuck at 0 (line 100), entry_valid[1] stuck at 0 in
-  launch_valid (line 90) and launch_head inverted (line 129); the compare
-  gate's enable stuck at 1 (perm_tile_banks.sv line 133, power only); and
-  request_seen stuck at 1 in the crossing (perm_config_crossing.sv line 55),
-  which removes the two-edge rule that an RTL simulation without
-  metastability cannot show. The top's survivor at e7d1728 was bit 15 of the
-  solver's claimed map (perm_solver_claims.sv line 15).
-
+- Top, in signoff/pending: setup -41.8 ps at SS (186 endpoints, spine router
+  and beat paths), hold -0.8 ps at FF (2 endpoints), 2 slew misses at SS,
+  20 clock pins over the 60 ps clock-pin slew limit at TT (worst 143.3 ps, in
+  the spine's merge networks), static drop VDD 3.34% and VSS 2.78% against
+  its 1.8% share, 7 DRC markers of V5.M5.EN.1 along the south edge, and the
+  levels check, which needs the tile's own PASS.
+- The top's drop is over its share in shift mode too (2.471%, own script
+  shift_ir). The 7 x 4 bump grid and the spine's narrow M5 straps are the
+  places to look; the grid has not been changed yet.
+- Flat timing across both levels (own script, sign-off's SPEF): setup
+  -41.9 ps at SS in func, hold -11.1 ps at TT in func and -57.1 ps at FF in
+  shift. The shift figure is at the top's output ports, whose budgets count
+  from a mean clock arrival that includes the tiles' registers when timed
+  flat, and was not reconciled with sign-off's +10.1 ps there.
+- Tile, in signoff/pending: setup -21.5 ps at SS (op_index[56] to
+  head_match_reg), hold -6.6 ps at FF, and the two unbuffered scan outputs.
+  The first ECO's session timed its swaps without wire parasitics (it never
+  read its SPEF), which is why it saw 85 ps more slack than sign-off. ECO 2
+  (branch tile-eco-2, runs/perm_tile_eco_2.rst) times on the extracted wires
+  and reached +5.0 ps setup and +1.9 ps hold in its own session, but its
+  detailed route stopped twice at DRT-1231 on an untouched scan enable pin.
+  The tile of main keeps the first ECO, and the top was built and signed off
+  with it.
+- Mutant survivors: tile 27 of 30 and 18 of 20, top 29 of 30 (2376b14). No
+  port-level test was added, because simulation of each survivor at W = 2
+  and W = 8, and a lockstep comparison of op_ready, res_valid, res_data,
+  ring_out and scan_out against the real RTL in all 12 runs, found no
+  difference that the specification forbids: the launch-space term at W = 2
+  (caught at W = 8 by tests/sim/mutant_tests.sh), entry_valid[1] in
+  launch_valid (unreachable in full-width mode), launch_head inverted (only
+  reloads the same head data), the compare gate's enable (power only),
+  request_seen in the crossing (one core cycle earlier, inside the bound that
+  the interface gives), and bit 15 of the solver's claimed map at the top.
+  These are reasons from reading and simulation, not proofs.
+- The bench already has the 12 runs that the sign-off design check allows, so
+  a new directed test has to go into an existing run.
+- The shift- and func-mode IR and hold reports at SS and FF (make
+  ir-hold-reports) and the final scan shift of the top were started on the
+  final databases at this stop; their results are in build/ only if they
+  finished, and are not claimed here.
