@@ -141,8 +141,9 @@ Closed:
   (macros), the spine's crossings are listed (crossings), the spine's scan
   outputs are buffered, slew misses at SS fell from 354 pins to 2, and the
   scan ports' func and capture budgets no longer fail. Those two checks
-  failed in the full run only because their pending rows still stood; the
-  rows are removed.
+  failed in the full run only because their pending rows still stood; with
+  the rows removed, `signoff run --only crossings,macros,levels` passes both
+  (levels stays open on the tile).
 - Own scripts on the final databases (233569c): idle power 3.0% of peak
   (pass), SLVT share 15.10% (pass), floorplan 25 of 25 (pass, after the chain
   walk learned to pass lockup latches and long hold buffer chains; seen to
