@@ -220,12 +220,12 @@ violations. A record of each run that decided something is beside this table.
    * - top 5
      - 233569c
      - 2
-     - detailed route, GDS, full sign-off
-     - -2.9 after the tree; -49.6 at global route (flow); sign-off in perm_top_signoff_2.txt
-     - -4,686 at global route (flow)
-     - met against the 10 ps margin (flow)
+     - detailed route, GDS, full sign-off (SIGNOFF FAIL, 21 passed)
+     - -41.8 (sign-off, SS); -49.6 at global route (flow)
+     - -1,863 over 186 endpoints (sign-off)
+     - -0.8 (sign-off, FF, 2 endpoints)
      - 0
-     - 0 after 8 iterations
+     - 0 after 8 iterations; 7 markers of V5.M5.EN.1 (sign-off deck, 148 of 740 windows)
      - 51,657 um2 design area at route
      - perm_top_route_2.rst, perm_top_signoff_2.txt
 
