@@ -56,8 +56,8 @@ Sign-off figures are the sign-off command's own.
 | Shift-mode IR drop | within the shares | tile 0.047%, top 2.471% (limit 1.8%), at 24.6 mW | 233569c |
 | Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | e8b4b94 |
 | Flat timing across levels | 0 ps | setup -41.9 ps at SS func (tile boundary -40.6 ps); hold -11.1 ps func TT, -57.1 ps shift FF at the top's output ports | 233569c, make flat-timing |
-| Scan chains flushed, tile final netlist | every bit | 2 chains, 1,786 and 1,783 flops, 11 of 11 bits each | fa90a90 |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | pass (RTL and tile netlist) | fa90a90 |
+| Scan chains flushed, final netlists | every bit | tile: 2 of 2 chains intact; top: 19 of 20 intact, chain 18 3 of 11 bits | fa90a90; 233569c |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, Icarus); capture pulses pass (RTL, final tile and top netlists) | 233569c |
 
 ## Using this repository
 
@@ -147,8 +147,10 @@ Closed:
 - Own scripts on the final databases (233569c): idle power 3.0% of peak
   (pass), SLVT share 15.10% (pass), floorplan 25 of 25 (pass, after the chain
   walk learned to pass lockup latches and long hold buffer chains; seen to
-  fail with a lockup latch disconnected), four-state and capture pulses
-  (pass). The W = 8 mutant check catches the launch-space survivor.
+  fail with a lockup latch disconnected), four-state on the RTL and capture
+  pulses on the RTL and both final netlists (pass). The W = 8 mutant check caught the launch-space
+  survivor when it was written; its run inside make own-checks had not ended
+  at this stop.
 - `bash .ci/run` on a clean clone of 4dcad47: 12 passed, 0 failed.
 
 Open:
@@ -189,7 +191,11 @@ Open:
   These are reasons from reading and simulation, not proofs.
 - The bench already has the 12 runs that the sign-off design check allows, so
   a new directed test has to go into an existing run.
-- The shift- and func-mode IR and hold reports at SS and FF (make
-  ir-hold-reports) and the final scan shift of the top were started on the
-  final databases at this stop; their results are in build/ only if they
-  finished, and are not claimed here.
+- The final scan shift (make scan-shift-final, 233569c) flushes both tile
+  chains and 19 of the top's 20 chains intact, but chain 18 (spine, shift
+  group 2, 577 flops) brings only 3 of 11 bits out intact. The cause is not
+  found yet. Capture pulses pass on the RTL and both final netlists.
+- The shift- and func-mode IR and hold reports (make ir-hold-reports) had
+  copied the eight hold reports and finished the func runs at SS when this
+  stop ended (tile 0.455% at 9.21 mW, top 3.477% at 80.9 mW); the FF and
+  shift-mode runs had not ended and are not claimed.
