@@ -37,7 +37,7 @@ Sign-off figures are the sign-off command's own.
 | Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 2 pins over at SS (worst 0.3265 ns); 20 clock pins over (worst 143.3 ps) | 2376b14 |
 | Static IR drop, top | at most 1.8% (its share) | VDD 3.34%, VSS 2.78% | 2376b14 |
 | Top routing, LVS, DRC | clean | routing pass, LVS pass, DRC 7 markers of V5.M5.EN.1 (148 of 740 windows drawn) | 2376b14 |
-| Top power, test=peak, TT | recorded | 94.6 mW for the block (top cells 8.2 mW, tiles 8 x 10.8 mW) | 2376b14, make own-idle-power |
+| Top power, test=peak, TT | recorded | 94.6 mW for the block (top cells 8.2 mW, tiles 8 x 10.8 mW) | 233569c, make own-idle-power |
 | Top detailed route and GDS | 0 violations | 0 after 8 iterations (2 h 1 min at 12 threads); GDS written | 233569c, runs/perm_top_route_2.rst |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; ir, drc, clocks, levels failed, slack and electrical open, crossings and macros failed only on stale pending rows, since removed | 2376b14, runs/perm_top_signoff_2.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, fa90a90 |
@@ -148,9 +148,10 @@ Closed:
   (pass), SLVT share 15.10% (pass), floorplan 25 of 25 (pass, after the chain
   walk learned to pass lockup latches and long hold buffer chains; seen to
   fail with a lockup latch disconnected), four-state on the RTL and capture
-  pulses on the RTL and both final netlists (pass). The W = 8 mutant check caught the launch-space
-  survivor when it was written; its run inside make own-checks had not ended
-  at this stop.
+  pulses on the RTL and both final netlists (pass). The W = 8 mutant check catches the launch-space
+  survivor. In `make own-checks` (233569c) 6 checks passed and shift-ir and
+  floorplan failed; floorplan failed there on the earlier chain walk and
+  passed 25 of 25 when run again after its fix (05dfc5b).
 - `bash .ci/run` on a clean clone of 4dcad47: 12 passed, 0 failed.
 
 Open:
