@@ -152,7 +152,8 @@ Closed:
   survivor. In `make own-checks` (233569c) 6 checks passed and shift-ir and
   floorplan failed; floorplan failed there on the earlier chain walk and
   passed 25 of 25 when run again after its fix (05dfc5b).
-- `bash .ci/run` on a clean clone of 4dcad47: 12 passed, 0 failed.
+- `bash .ci/run` on clean clones of 4dcad47 and of 03b4d98 (the last commit
+  before the README-only ones): 12 passed, 0 failed, each.
 
 Open:
 
