@@ -38,15 +38,19 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_FLOW) route
 
-# Swap failing paths to SLVT on the routed, filled tile, and hand the result
-# to the finishing stages as 5_route.odb. Extraction drops the router's
-# patches, so the swaps are found in one session and made in another.
+# Repair the routed, filled tile by SLVT swaps, hold buffers moved off shared
+# input segments and buffered scan outputs, and hand the result to the
+# finishing stages as 5_route.odb. Extraction drops the router's patches, so
+# the edits are found in one session and made in another. The edits are timed
+# in the sign-off func mode, where the misses were. The routing layers are
+# those of flow/tile/config.mk.
 TILE_ECO_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_4_eco.log
-TILE_ECO = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
-  PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PERM_ECO_SWAPS=$(TILE_RESULTS)/5_4_eco_swaps.txt \
+TILE_ECO = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_func.sdc \
+  PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PERM_ECO_EDITS=$(TILE_RESULTS)/5_4_eco_edits.txt \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TILE_THREADS) -exit
-$(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl $(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc
+$(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl $(TILE_ROOT)/flow/constraints/perm_tile_func.sdc
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
 	mv $@.tmp $@
@@ -65,6 +69,11 @@ TILE_VIEW = env PERM_VIEW_RESULTS=$(TILE_RESULTS) PERM_VIEW_SDC=$(TILE_ROOT)/flo
   openroad -no_splash -threads $(TILE_THREADS) -exit $(TILE_ROOT)/flow/tile/write_views.tcl
 
 tile-abstract: tile-final
+	$(MAKE) --no-print-directory tile-views
+
+# The views alone, from the finished tile
+.PHONY: tile-views
+tile-views:
 	mkdir -p $(TILE_WORK)/logs
 	for corner in slow typical fast; do \
 	  PERM_VIEW_CORNER=$$corner $(TILE_VIEW) > $(TILE_WORK)/logs/views_$$corner.log 2>&1 || exit 1; \

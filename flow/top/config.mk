@@ -87,7 +87,11 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Repair to 30 ps of setup and 15 ps of hold. Run 5 repaired to zero and lost
+# 50 ps of setup from the tree's estimate to global route, and its sign-off
+# read -0.8 ps of hold at FF after a 10 ps margin.
+export SETUP_SLACK_MARGIN     = 30
+export HOLD_SLACK_MARGIN      = 15
 # Slew and capacitance repair to 80% of the limits. With no margin, the first
 # routed top had 354 pins over the 320 ps slew limit at SS (worst 422 ps)
 # after extraction and the 5% derates.

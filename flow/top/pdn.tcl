@@ -13,6 +13,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the bands between the tile rows
+set halo_x $::env(TOP_ROW_HALO_X)
+set halo_y $::env(TOP_ROW_HALO_Y)
 set north_bottom 1e9
 set south_top -1e9
 foreach inst [$block getInsts] {
@@ -101,27 +103,40 @@ while {$target < $core_x1 - 1.0} {
   lassign $found x width
   set net [lindex {VDD VSS} [expr {$net_index % 2}]]
   add_pdn_stripe -grid top -layer M5 -width $width -nets $net \
-    -offset [expr {$x - $width / 2 - $core_x0}] -pitch 5.4 -number_of_straps 1
+    -offset [expr {$x - $core_x0}] -pitch 5.4 -number_of_straps 1
   lappend straps $width
   incr net_index
   set target [expr {$target + 2.7}]
 }
 puts "placed [llength $straps] M5 straps, [llength [lsearch -all $straps 0.024]] of them one track wide"
 
-# One VDD and one VSS M6 strap in each port strip, a regular pair every 5.4 um in the spine
+# Place the M6 straps of the port strips and the spine
+# pdngen takes a strap's offset to its centre line. A strap that reaches into
+# a tile's halo is cut back to the channels, which left the north strip's VDD
+# fed only through the rails, so every strap keeps 0.7 um clear of the halo.
+# The outer strap keeps 0.75 um from the core edge, so that the M5 straps run
+# past its vias to the outermost rail (V5.M5.EN.1).
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set strip_pairs [list [list $core_y0 $south_bottom] [list $north_top $core_y1]]
-foreach strip $strip_pairs {
-  lassign $strip low high
-  set middle [expr {($low + $high) / 2}]
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -nets VDD \
-    -offset [expr {$middle - 1.0 - 0.144 - $core_y0}] -pitch 5.4 -number_of_straps 1
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -nets VSS \
-    -offset [expr {$middle + 1.0 - 0.144 - $core_y0}] -pitch 5.4 -number_of_straps 1
+proc add_m6_strap {net centre core_y0} {
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -nets $net \
+    -offset [expr {$centre - $core_y0}] -pitch 5.4 -number_of_straps 1
 }
-set spine_pairs [expr {int(($north_bottom - $south_top - 1.0) / 5.4)}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 \
-  -offset [expr {$south_top + 1.0 - $core_y0}] -number_of_straps $spine_pairs
+set north_low [expr {$north_top + $halo_y}]
+add_m6_strap VDD [expr {$north_low + 0.7}] $core_y0
+add_m6_strap VSS [expr {$core_y1 - 0.75}] $core_y0
+set south_high [expr {$south_bottom - $halo_y}]
+add_m6_strap VSS [expr {$south_high - 0.7}] $core_y0
+add_m6_strap VDD [expr {$core_y0 + 0.75}] $core_y0
+
+# Spread the spine's straps evenly, VDD and VSS alternating, at most 2.7 um apart
+set spine_low [expr {$south_top + $halo_y + 0.7}]
+set spine_high [expr {$north_bottom - $halo_y - 0.7}]
+set spine_straps [expr {2 * int(ceil(($spine_high - $spine_low) / 5.4)) + 2}]
+set spine_step [expr {($spine_high - $spine_low) / ($spine_straps - 1)}]
+for {set index 0} {$index < $spine_straps} {incr index} {
+  add_m6_strap [lindex {VSS VDD} [expr {$index % 2}]] [expr {$spine_low + $index * $spine_step}] $core_y0
+}
+puts [format "placed %d M6 straps in the spine, %.3f um apart" $spine_straps $spine_step]
 
 # Mesh over the whole die, tiles included
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
@@ -137,8 +152,6 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the tiles' M6 supply pins to the M7 straps above them
-set halo_x $::env(TOP_ROW_HALO_X)
-set halo_y $::env(TOP_ROW_HALO_Y)
 define_pdn_grid -name tiles -macro -cells perm_tile -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
