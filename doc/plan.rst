@@ -893,6 +893,14 @@ die that is 7 columns of 4 rows, 28 sites in all, and every tile lies under
 or beside at least one VDD and one VSS bump. The top's IR analysis is fed at
 those bump sites on M9.
 
+In the top's own areas, M5 straps run every 2.7 um on free tracks between
+the pins, and M6 straps carry them to the M7 mesh. Each port strip gets one
+VDD and one VSS M6 strap, and the spine gets VDD and VSS straps alternating
+at most 2.7 um apart. Every M6 strap keeps 0.7 um clear of the tile halos,
+because pdngen cuts a strap that reaches into a halo back to the channels.
+That happened to the north strip's VDD strap in run 5 and left the strip's
+cells fed only through their rails (23.4 mV of drop, against 12.6 mV allowed).
+
 The limit is 3% per rail at 1.25 times the peak-workload power. Static drop
 scales with current, so that is 2.4% at the peak power. The drops of the two
 levels add, and the 2.4% is shared out between them:

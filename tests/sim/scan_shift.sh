@@ -10,11 +10,23 @@ top_results=$root/build/perm_top/results/asap7/perm_top/base
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 levels=${*:-tile top}
 
+# Give every flop and latch output 10 ps of delay
+# The models have no delay at all, so a register whose clock passes more tree
+# buffers than its neighbour's takes the neighbour's new value in the same
+# edge. The delay keeps each shift edge to one flop, as the routed timing does.
+mkdir -p "$root"/build/sim/scan
+sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' \
+  "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$root"/build/sim/scan/seq_delayed.v
+if ! grep -q 'buf #0.01 (QN' "$root"/build/sim/scan/seq_delayed.v; then
+  echo "scan_shift: FAIL, the flop models did not take the output delay"
+  exit 1
+fi
+
 models=(
   "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v
   "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v
   "$cells"/asap7sc7p5t_OA_RVT_TT_201020.v
-  "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  "$root"/build/sim/scan/seq_delayed.v
   "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 )
 
