@@ -50,7 +50,8 @@ TILE_ECO = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/c
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TILE_THREADS) -exit
-$(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl $(TILE_ROOT)/flow/constraints/perm_tile_func.sdc
+$(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl \
+  $(TILE_ROOT)/flow/tile/eco_edits.tcl $(TILE_ROOT)/flow/constraints/perm_tile_func.sdc
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
 	mv $@.tmp $@

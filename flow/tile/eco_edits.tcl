@@ -93,6 +93,11 @@ proc eco_apply_edit {edit} {
       [$buffer findITerm Y] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+
+      # Connect the supplies here, because global_connect skips a don't-touch cell
+      foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+      }
       $buffer setDoNotTouch 1
       lappend added $buffer
       lappend touched [$old getName] [$net getName]
