@@ -11,6 +11,22 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
+# Read the hardened blocks' views, at the top
+foreach {corner variable} {slow PERM_ECO_LIBS_SLOW fast PERM_ECO_LIBS_FAST} {
+  if {[info exists ::env($variable)]} {
+    foreach lib $::env($variable) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Choose the steps
+# The top takes SLVT swaps only, since any other edit routes the whole level again.
+set steps {swap move clock scan}
+if {[info exists ::env(PERM_ECO_STEPS)]} {
+  set steps $::env(PERM_ECO_STEPS)
+}
+
 # Load the routed tile with extracted wires
 # Extraction drops the router's min-area patches from the database, so this
 # session only finds the edits, and eco_apply.tcl makes them on a fresh copy
@@ -62,227 +78,235 @@ proc output_hold_slack {inst} {
 # Swap the cells of failing paths to SLVT
 # An SLVT cell has the footprint and pins of its LVT and RVT twins, so the
 # swap leaves the placement and the wires as they are.
-set swapped 0
-set skipped [dict create]
-for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
-  puts [format "ECO round %d: %d endpoints within %d ps, worst %s ps" $round [llength $paths] $margin \
-    [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # Take the cells' names first, since each slack query below frees the paths
-  set names {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne ""} {
-        lappend names [get_full_name $cell]
+if {"swap" in $steps} {
+  set swapped 0
+  set skipped [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    puts [format "ECO round %d: %d endpoints within %d ps, worst %s ps" $round [llength $paths] $margin \
+      [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # Take the cells' names first, since each slack query below frees the paths
+    set names {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          lappend names [get_full_name $cell]
+        }
       }
     }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+        continue
+      }
+      if {[string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} {
+        continue
+      }
+      if {[string match hold* [$inst getName]] || [output_hold_slack $inst] < $hold_guard} {
+        dict set skipped [$inst getName] 1
+        continue
+      }
+      set twin_master [$db findMaster $twin]
+      if {$twin_master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin_master
+      lappend edits [list swap [$inst getName] $twin]
+      incr changed
+    }
+    incr swapped $changed
+    puts "ECO round $round: $changed cells to SLVT"
+    if {$changed == 0} {
+      break
+    }
   }
-  set changed 0
-  foreach name [lsort -unique $names] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
-      continue
-    }
-    if {[string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} {
-      continue
-    }
-    if {[string match hold* [$inst getName]] || [output_hold_slack $inst] < $hold_guard} {
-      dict set skipped [$inst getName] 1
-      continue
-    }
-    set twin_master [$db findMaster $twin]
-    if {$twin_master eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $twin_master
-    lappend edits [list swap [$inst getName] $twin]
-    incr changed
-  }
-  incr swapped $changed
-  puts "ECO round $round: $changed cells to SLVT"
-  if {$changed == 0} {
-    break
-  }
+  puts "ECO: $swapped cells swapped to SLVT, [dict size $skipped] kept for hold"
 }
-puts "ECO: $swapped cells swapped to SLVT, [dict size $skipped] kept for hold"
 
 # Move hold buffers off shared input segments
 # Hold repair put a buffer on a lane input ahead of its fork, where it delays
 # the setup-critical tag compare as well as the register that needed it. The
 # buffer is taken out, and a copy goes on the fork's other branch.
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+if {"move" in $steps} {
+  proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
-  }
-  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
-    return [lindex $loads 0]
-  }
-  return ""
-}
-
-set moved 0
-for {set round 0} {$round < 6} {incr round} {
-  set path_list {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-    set path_pins {}
-    foreach point [get_property $path points] {
-      lappend path_pins [string map {\\ {}} [get_full_name [get_property $point pin]]]
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+      return [lindex $loads 0]
     }
-    lappend path_list $path_pins
+    return ""
   }
-  set round_edits {}
-  foreach path_pins $path_list {
-    foreach name $path_pins {
-      if {![regexp {^(hold[0-9]+)/A$} $name -> buffer_name]} continue
-      set buffer [$block findInst $buffer_name]
-      if {$buffer eq "NULL" || [$buffer isDoNotTouch]} continue
 
-      # Walk to the fork past single-load buffers, taking the hold buffers
-      set chain [list $buffer]
-      set fork [[$buffer findITerm Y] getNet]
-      while {[set load [single_load $fork]] ne ""} {
-        set next [$load getInst]
-        if {![string match BUF* [[$next getMaster] getName]]} break
-        if {[string match hold* [$next getName]] && ![$next isDoNotTouch]} {
-          lappend chain $next
-        }
-        set fork [[$next findITerm Y] getNet]
+  set moved 0
+  for {set round 0} {$round < 6} {incr round} {
+    set path_list {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      set path_pins {}
+      foreach point [get_property $path points] {
+        lappend path_pins [string map {\\ {}} [get_full_name [get_property $point pin]]]
       }
+      lappend path_list $path_pins
+    }
+    set round_edits {}
+    foreach path_pins $path_list {
+      foreach name $path_pins {
+        if {![regexp {^(hold[0-9]+)/A$} $name -> buffer_name]} continue
+        set buffer [$block findInst $buffer_name]
+        if {$buffer eq "NULL" || [$buffer isDoNotTouch]} continue
 
-      # A fork on a hold buffer's own output is on its input once it is bypassed
-      set fork_name [$fork getName]
-      if {$fork eq [[[lindex $chain end] findITerm Y] getNet]} {
-        set fork_name [[[$buffer findITerm A] getNet] getName]
-      }
-      set branch {}
-      set trunk {}
-      foreach iterm [$fork getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[lsearch -exact $path_pins [string map {\\ {}} $pin_name]] < 0} {
-          lappend branch $pin_name
-        } else {
-          lappend trunk $pin_name
+        # Walk to the fork past single-load buffers, taking the hold buffers
+        set chain [list $buffer]
+        set fork [[$buffer findITerm Y] getNet]
+        while {[set load [single_load $fork]] ne ""} {
+          set next [$load getInst]
+          if {![string match BUF* [[$next getMaster] getName]]} break
+          if {[string match hold* [$next getName]] && ![$next isDoNotTouch]} {
+            lappend chain $next
+          }
+          set fork [[$next findITerm Y] getNet]
         }
-      }
-      if {[llength $branch] == 0 || [llength $trunk] != 1} continue
 
-      # Keep the buffers where the path's own load needs their delay for hold
-      set trunk_pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} [lindex $trunk 0]]]]
-      set trunk_hold -1
-      if {$trunk_pin ne ""} {
-        set trunk_hold [get_property $trunk_pin slack_min]
-        if {$trunk_hold eq "INF" || $trunk_hold eq ""} {
-          set trunk_hold 1e9
+        # A fork on a hold buffer's own output is on its input once it is bypassed
+        set fork_name [$fork getName]
+        if {$fork eq [[[lindex $chain end] findITerm Y] getNet]} {
+          set fork_name [[[$buffer findITerm A] getNet] getName]
         }
+        set branch {}
+        set trunk {}
+        foreach iterm [$fork getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          if {[lsearch -exact $path_pins [string map {\\ {}} $pin_name]] < 0} {
+            lappend branch $pin_name
+          } else {
+            lappend trunk $pin_name
+          }
+        }
+        if {[llength $branch] == 0 || [llength $trunk] != 1} continue
+
+        # Keep the buffers where the path's own load needs their delay for hold
+        set trunk_pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} [lindex $trunk 0]]]]
+        set trunk_hold -1
+        if {$trunk_pin ne ""} {
+          set trunk_hold [get_property $trunk_pin slack_min]
+          if {$trunk_hold eq "INF" || $trunk_hold eq ""} {
+            set trunk_hold 1e9
+          }
+        }
+        if {$trunk_hold < $hold_guard + 20 * [llength $chain]} {
+          puts [format "ECO: %s kept, %s has %.1f ps of hold slack" $buffer_name [lindex $trunk 0] $trunk_hold]
+          continue
+        }
+        set masters {}
+        set names {}
+        foreach held $chain {
+          lappend round_edits [list bypass [$held getName]]
+          lappend masters [[$held getMaster] getName]
+          lappend names [$held getName]
+        }
+        set box [$buffer getBBox]
+        lappend round_edits [list branch "eco_${buffer_name}" $masters $fork_name [$box xMin] [$box yMin] $branch]
+        puts "ECO: [join $names {, }] moved from $fork_name's trunk to its branch [join $branch { }]"
+        incr moved [llength $chain]
+        break
       }
-      if {$trunk_hold < $hold_guard + 20 * [llength $chain]} {
-        puts [format "ECO: %s kept, %s has %.1f ps of hold slack" $buffer_name [lindex $trunk 0] $trunk_hold]
-        continue
-      }
-      set masters {}
-      set names {}
-      foreach held $chain {
-        lappend round_edits [list bypass [$held getName]]
-        lappend masters [[$held getMaster] getName]
-        lappend names [$held getName]
-      }
-      set box [$buffer getBBox]
-      lappend round_edits [list branch "eco_${buffer_name}" $masters $fork_name [$box xMin] [$box yMin] $branch]
-      puts "ECO: [join $names {, }] moved from $fork_name's trunk to its branch [join $branch { }]"
-      incr moved [llength $chain]
+      if {[llength $round_edits]} break
+    }
+    if {[llength $round_edits] == 0} {
       break
     }
-    if {[llength $round_edits]} break
-  }
-  if {[llength $round_edits] == 0} {
-    break
-  }
 
-  # Make the move here too, so that the next round sees it
-  foreach edit $round_edits {
-    eco_apply_edit $edit
-    lappend edits $edit
+    # Make the move here too, so that the next round sees it
+    foreach edit $round_edits {
+      eco_apply_edit $edit
+      lappend edits $edit
+    }
+    puts "ECO move round $round done"
+    report_worst_slack -max -digits 1
   }
-  puts "ECO move round $round done"
-  report_worst_slack -max -digits 1
+  puts "ECO: $moved hold buffers moved past their fork"
 }
-puts "ECO: $moved hold buffers moved past their fork"
 
 # Delay the clock of early capture registers
 # A register that still misses setup gets a buffer ahead of its clock pin,
 # where its outputs have the setup slack and its data inputs the hold slack to
 # give. The buffer adds about 20 ps at SS and 10 ps at FF, so 15 ps of hold
 # slack leaves 5 ps.
-proc pin_slack {inst pin_name side} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} "[$inst getName]/$pin_name"]]]
-  if {$pin eq ""} {
-    return 1e9
+if {"clock" in $steps} {
+  proc pin_slack {inst pin_name side} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} "[$inst getName]/$pin_name"]]]
+    if {$pin eq ""} {
+      return 1e9
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "INF" || $slack eq ""} {
+      return 1e9
+    }
+    return $slack
   }
-  set slack [get_property $pin slack_$side]
-  if {$slack eq "INF" || $slack eq ""} {
-    return 1e9
-  }
-  return $slack
-}
 
-set delayed 0
-set ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-  lappend ends [list [string map {\\ {}} [get_full_name [get_property $path endpoint]]] [get_property $path slack]]
-}
-foreach end $ends {
-  lassign $end pin_name slack
-  if {![regexp {^(.*)/(D|SI)$} $pin_name -> inst_name]} continue
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
-  set output_setup [pin_slack $inst QN max]
-  set input_hold [expr {min([pin_slack $inst D min], [pin_slack $inst SI min])}]
-  if {$output_setup < 40 - $slack || $input_hold < 15} {
-    puts [format "ECO: %s keeps its clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
-      $inst_name $output_setup $input_hold]
-    continue
+  set delayed 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [string map {\\ {}} [get_full_name [get_property $path endpoint]]] [get_property $path slack]]
   }
-  set box [$inst getBBox]
-  set edit [list clock_buffer "eco_clock_$delayed" BUFx2_ASAP7_75t_R "[$inst getName]/CLK" [$box xMin] [$box yMin]]
-  eco_apply_edit $edit
-  lappend edits $edit
-  puts [format "ECO: clock of %s delayed, %.1f ps short, %.1f ps after it, %.1f ps of hold" \
-    $inst_name [expr {-$slack}] $output_setup $input_hold]
-  incr delayed
+  foreach end $ends {
+    lassign $end pin_name slack
+    if {![regexp {^(.*)/(D|SI)$} $pin_name -> inst_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set output_setup [pin_slack $inst QN max]
+    set input_hold [expr {min([pin_slack $inst D min], [pin_slack $inst SI min])}]
+    if {$output_setup < 40 - $slack || $input_hold < 15} {
+      puts [format "ECO: %s keeps its clock (%.1f ps of setup after it, %.1f ps of hold before it)" \
+        $inst_name $output_setup $input_hold]
+      continue
+    }
+    set box [$inst getBBox]
+    set edit [list clock_buffer "eco_clock_$delayed" BUFx2_ASAP7_75t_R "[$inst getName]/CLK" [$box xMin] [$box yMin]]
+    eco_apply_edit $edit
+    lappend edits $edit
+    puts [format "ECO: clock of %s delayed, %.1f ps short, %.1f ps after it, %.1f ps of hold" \
+      $inst_name [expr {-$slack}] $output_setup $input_hold]
+    incr delayed
+  }
+  puts "ECO: $delayed register clocks delayed"
 }
-puts "ECO: $delayed register clocks delayed"
 
 # Buffer the scan outputs
 # The last flop of each chain drove its port directly.
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+if {"scan" in $steps} {
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} continue
+    set box [$driver getBBox]
+    set index [regsub -all {[^0-9]} [$bterm getName] {}]
+    lappend edits [list port_buffer "scan_out_buffer_$index" BUFx2_ASAP7_75t_R [$bterm getName] [$box xMin] [$box yMin]]
+    incr buffered
   }
-  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} continue
-  set box [$driver getBBox]
-  set index [regsub -all {[^0-9]} [$bterm getName] {}]
-  lappend edits [list port_buffer "scan_out_buffer_$index" BUFx2_ASAP7_75t_R [$bterm getName] [$box xMin] [$box yMin]]
-  incr buffered
+  puts "ECO: $buffered scan outputs to buffer"
 }
-puts "ECO: $buffered scan outputs to buffer"
 
 # Report what is left
 report_worst_slack -max -digits 1
