@@ -45,10 +45,11 @@ tile-route: tile-cts
 # in the sign-off func mode, where the misses were. The routing layers are
 # those of flow/tile/config.mk.
 TILE_ECO_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_4_eco.log
-TILE_ECO = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_func.sdc \
-  PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PERM_ECO_EDITS=$(TILE_RESULTS)/5_4_eco_edits.txt \
+TILE_ECO_ENV = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_func.sdc \
+  PERM_ECO_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
-  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
+TILE_ECO = $(TILE_ECO_ENV) PERM_ECO_EDITS=$(TILE_RESULTS)/5_4_eco_edits.txt \
   openroad -no_splash -threads $(TILE_THREADS) -exit
 $(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl \
   $(TILE_ROOT)/flow/tile/eco_edits.tcl $(TILE_ROOT)/flow/constraints/perm_tile_func.sdc
@@ -57,8 +58,19 @@ $(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl
 	mv $@.tmp $@
 	grep "^ECO" $@
 
+# Check the slews of the routed ECO, and swap the drivers of slow edges to SLVT
+TILE_SLEW_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_5_slew.log
+TILE_SLEW = $(TILE_ECO_ENV) PERM_ECO_INPUT=5_route PERM_ECO_STEPS=slew PERM_ECO_EDITS=$(TILE_RESULTS)/5_5_slew_edits.txt \
+  openroad -no_splash -threads $(TILE_THREADS) -exit
+$(TILE_SLEW_LOG): $(TILE_ECO_LOG)
+	$(TILE_SLEW) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
+	$(TILE_SLEW) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
+	mv $@.tmp $@
+	grep "^ECO" $@
+
 tile-eco: tile-route
 	$(MAKE) --no-print-directory $(TILE_ECO_LOG)
+	$(MAKE) --no-print-directory $(TILE_SLEW_LOG)
 
 tile-final: tile-eco
 	$(TILE_FLOW) finish

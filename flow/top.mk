@@ -95,14 +95,14 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# Swap the cells of failing setup paths to SLVT on the routed, filled top,
-# and hand the result to the finishing stages as 5_route.odb. A swap keeps
+# Swap the cells of failing setup paths, and the drivers of slow edges, to
+# SLVT on the routed, filled top, and hand the result to the finishing stages as 5_route.odb. A swap keeps
 # footprint and pins, so nothing is routed again. The tile's ECO scripts do
 # the work, timed in the sign-off func mode with the tile views.
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_4_eco.log
 TOP_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_ROOT)/flow/constraints/perm_top_func.sdc \
   PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_4_eco_edits.txt \
-  PERM_ECO_STEPS=swap PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) \
+  PERM_ECO_STEPS='swap slew' PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TOP_THREADS) -exit

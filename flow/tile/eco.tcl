@@ -36,13 +36,18 @@ if {[info exists ::env(PERM_ECO_STEPS)]} {
 # come after the SPEF, because the port budgets take their reference register
 # from the extracted tree.
 set results $::env(PERM_ECO_RESULTS)
-read_db $results/5_3_fillcell.odb
+set input 5_3_fillcell
+if {[info exists ::env(PERM_ECO_INPUT)]} {
+  set input $::env(PERM_ECO_INPUT)
+}
+read_db $results/$input.odb
 source $::env(PERM_ECO_PARASITICS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $results/5_4_eco.spef
-read_spef -corner slow $results/5_4_eco.spef
-read_spef -corner fast $results/5_4_eco.spef
+set spef [file rootname $::env(PERM_ECO_EDITS)].spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set ::clock_tree_built 1
 read_sdc $::env(PERM_ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -306,6 +311,44 @@ if {"scan" in $steps} {
     incr buffered
   }
   puts "ECO: $buffered scan outputs to buffer"
+}
+
+# Speed up the drivers of slow transitions
+# A full route of the tile after ECO 2 left seven pins of one 112-load net
+# 0.5 ps over the 320 ps slew limit at FF. An SLVT driver has the footprint of
+# its twin and a sharper edge, so the swap needs no new wires. The margin
+# covers the difference between this extraction and sign-off's.
+if {"slew" in $steps} {
+  set_max_transition 300 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped_for_slew 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} continue
+    if {[string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} continue
+    if {[output_hold_slack $inst] < $hold_guard} {
+      puts "ECO: $name keeps its threshold for hold"
+      continue
+    }
+    $inst swapMaster [$db findMaster $twin]
+    lappend edits [list swap $name $twin]
+    puts "ECO: $name to $twin for slew"
+    incr swapped_for_slew
+  }
+  puts "ECO: $swapped_for_slew drivers swapped to SLVT for slew"
+  report_check_types -max_slew -violators
 }
 
 # Report what is left

@@ -2,7 +2,11 @@
 
 # Load the routed, filled tile
 set results $::env(PERM_ECO_RESULTS)
-read_db $results/5_3_fillcell.odb
+set input 5_3_fillcell
+if {[info exists ::env(PERM_ECO_INPUT)]} {
+  set input $::env(PERM_ECO_INPUT)
+}
+read_db $results/$input.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
