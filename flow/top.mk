@@ -96,18 +96,21 @@ top-route: top-cts
 	$(TOP_FLOW) route
 
 # Swap the cells of failing setup paths, and the drivers of slow edges, to
-# SLVT on the routed, filled top, and hand the result to the finishing stages as 5_route.odb. A swap keeps
-# footprint and pins, so nothing is routed again. The tile's ECO scripts do
-# the work, timed in the sign-off func mode with the tile views.
+# SLVT on the routed, filled top, and hand the result to the finishing stages
+# as 5_route.odb. A swap keeps footprint and pins, so nothing is routed again.
+# The tile's ECO scripts do the work with the tile views. They time the top
+# with the flow SDC, because under the func mode's case analysis OpenSTA
+# passes no edge through the spine's clock gates (their test enable is held),
+# and a first try saw 863 ps of setup slack on the few registers left timed.
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_4_eco.log
-TOP_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_ROOT)/flow/constraints/perm_top_func.sdc \
+TOP_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_SDC) \
   PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_4_eco_edits.txt \
   PERM_ECO_STEPS='swap slew' PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TOP_THREADS) -exit
 $(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/tile/eco.tcl $(TOP_ROOT)/flow/tile/eco_apply.tcl \
-  $(TOP_ROOT)/flow/tile/eco_edits.tcl $(TOP_ROOT)/flow/constraints/perm_top_func.sdc
+  $(TOP_ROOT)/flow/tile/eco_edits.tcl $(TOP_SDC)
 	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
 	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
 	mv $@.tmp $@
