@@ -217,6 +217,17 @@ violations. A record of each run that decided something is beside this table.
      - not reached
      - not read
      - perm_tile_eco_2.rst
+   * - tile 4, ECO 2, full route and slew step
+     - 3d2b47d
+     - 2
+     - ECO, full detailed route, GDS, full sign-off (SIGNOFF PASS, 26 passed at 5ad5a5e)
+     - +1.7 (sign-off, every mode and corner)
+     - 0
+     - +2.5 (sign-off)
+     - not read
+     - 0 after 7 iterations (75 min at 8 threads)
+     - 3,124.8 um2 cell area (sign-off)
+     - perm_tile_eco_2.rst, perm_tile_signoff_2.txt
    * - top 5
      - 233569c
      - 2
@@ -228,6 +239,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 8 iterations; 7 markers of V5.M5.EN.1 (sign-off deck, 148 of 740 windows)
      - 51,657 um2 design area at route
      - perm_top_route_2.rst, perm_top_signoff_2.txt
+   * - top 6
+     - 52b53eb (flow), 56eb05c (ECO)
+     - 2
+     - detailed route, ECO (SLVT swaps), GDS, full sign-off
+     - -13.4 (sign-off, SS, 4 endpoints); -37.2 at global route (flow)
+     - -46.1 over 4 endpoints (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 after 7 iterations (1 h 51 min at 12 threads)
+     - 51,739 um2 design area at route
+     - perm_top_route_3.rst, perm_top_signoff_3.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -50,11 +50,82 @@ Fixes
   finds none of the 21 flush vias.
 - After the tree, each register clock pin more than 30 um from its leaf
   driver moves to the nearest leaf of the same tree at the same depth, if that
-  halves the distance. Run 6 moved 36 pins; no leaf of the merge stage's gates
-  then spans more than 36 um.
+  halves the distance. Run 6 moved 36 pins. The farthest register under the
+  merge stage's gates then sat 36 um from its leaf driver, and 67 um under the
+  router's middle-settings gate, whose tree has only three levels and no
+  nearer leaf.
 - The flow repairs to 30 ps of setup and 15 ps of hold (0 and 10 before).
 
 Results
 -------
 
-RESULTS_PENDING
+Global placement and its repair came out identical to run 5, since the grid
+does not enter placement. After the tree, repair reached -0.8 ps (run 5
+-2.9 ps) with 1,765 hold buffers. At global route the flow read -37.2 ps with
+0 overflow (run 5 -49.6 ps). The detailed route converged to 0 violations
+after 7 iterations in 1 h 51 min.
+
+The top ECO (56eb05c) then timed the routed top on its extraction with the
+flow SDC and the tile's new views. It found 111 endpoints within 15 ps
+(worst -23.2 ps), swapped 160 cells to SLVT (worst -13.0 ps after), and
+swapped 11 drivers of slow edges for slew. A first try with the func SDC saw
+863 ps of setup slack, because under its case analysis OpenSTA passes no
+edge through the spine's clock gates. The finishing stages and the GDS merge
+were run again with the tile of 5ad5a5e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run 5 (2376b14)
+     - Run 6 (619ead4)
+   * - Setup, SS
+     - -41.8 ps, 186 endpoints
+     - -13.4 ps, 4 endpoints (op_valid[7] to u_tile7/op_valid)
+   * - Hold, every mode and corner
+     - -0.8 ps at FF, 2 endpoints
+     - +7.9 ps
+   * - Slew at SS
+     - 2 pins, worst 0.3265 ns
+     - 9 pins, worst 0.3561 ns
+   * - Clock-pin slew at TT
+     - 20 pins, worst 143.3 ps
+     - 2 pins, worst 61.4 ps
+   * - Static drop
+     - VDD 3.34%, VSS 2.78%
+     - VDD pass, VSS 2.53%
+   * - DRC
+     - 7 markers of V5.M5.EN.1
+     - pass
+   * - Levels
+     - tile FAIL
+     - pass
+   * - Verdict
+     - SIGNOFF FAIL, 21 passed
+     - SIGNOFF FAIL, 25 passed (failed: ir, clocks; open: slack, electrical)
+
+Own checks on the run 6 databases: floorplan, SLVT share, clock-path slew,
+capture pulses, idle power (3.0% of peak) and the final scan shift (all 22
+chains intact, after the test's flop models got their output delay) pass.
+Flat timing reads +3.8 ps of setup, and hold misses at the top's ports
+(-18.2 ps at SS in func, -51.7 ps at FF in shift).
+
+What is left
+------------
+
+The VSS drop is all in one row. Its cells read 17.7 mV, and the row below
+2.4 mV. The spine's last row has its outer VSS rail at y 114.48, on the
+edge of the north tiles' halo, and pdngen stopped the M5 straps one rail
+short of it, so that rail was fed from the channels alone, under the core
+clock's delay buffers. The grid script now keeps no halo above and below the
+tiles; on the floorplan the VSS straps then run to 114.503 with vias on that
+rail, and the VDD straps reach the south tiles' edge rail at 76.95. This was
+not run through the flow in this run.
+
+The two clock pins over 60 ps hang on a three-level tree under the router's
+middle-settings gate, whose leaves span up to 64 um. The setup misses are the
+lane inputs into tile 7's op_valid pin, where the 450 ps input budget counts
+from the spine's mean register clock arrival (717 ps at SS). The nine slew
+pins lie on long nets whose drivers the ECO swapped to SLVT, which was not
+enough. Each needs new wires or a new tree, so none was taken further in
+this run.

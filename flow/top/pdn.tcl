@@ -152,6 +152,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the tiles' M6 supply pins to the M7 straps above them
+# The grid keeps no halo above and below the tiles. With the rows' halo there
+# too, the M5 straps stopped one rail short of the spine's last row, whose
+# outer rail (VSS at y 114.48 in run 6) was then fed from the channels alone
+# and dropped 17.7 mV under the core clock's buffers.
 define_pdn_grid -name tiles -macro -cells perm_tile -voltage_domains CORE \
-  -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+  -halo [list $halo_x 0 $halo_x 0] -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
