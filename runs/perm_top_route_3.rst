@@ -122,6 +122,14 @@ tiles; on the floorplan the VSS straps then run to 114.503 with vias on that
 rail, and the VDD straps reach the south tiles' edge rail at 76.95. This was
 not run through the flow in this run.
 
+A metal ECO on the routed top was tried as well: carry each strap that stops
+short of such a rail on to it, with a copy of its last via stack, wherever no
+signal shape lies within 50 nm. Of the 107 strap ends at the two edge rails,
+103 were blocked by M4 signal wires along the rail (and 55 on M2 too), and
+the six that were free lie near the die's west and east ends, far from the
+hotspot at x 150 um. The ECO was not applied, and the fix waits for the next
+run of the flow.
+
 The two clock pins over 60 ps hang on a three-level tree under the router's
 middle-settings gate, whose leaves span up to 64 um. The setup misses are the
 lane inputs into tile 7's op_valid pin, where the 450 ps input budget counts

@@ -12,10 +12,11 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-their full sign-off runs. The tile (fa90a90) ended SIGNOFF FAIL with 24 checks
-passed, and the top (run 5, sign-off at 2376b14) ended SIGNOFF FAIL with 21
-passed. Every miss stands in signoff/pending with its figure (see
+The design is **not signed off**. The tile is: its full sign-off run gave
+SIGNOFF PASS with 26 checks passed (5ad5a5e). The top (run 6, sign-off at
+619ead4) ended SIGNOFF FAIL with 25 checks passed, on one row's VSS drop,
+two clock pins at 61.4 ps against 60 ps, setup -13.4 ps on four lane inputs
+and nine slew pins. Every miss stands in signoff/pending with its figure (see
 [What is open](#what-is-open)).
 
 ## Targets and results
@@ -26,38 +27,38 @@ Sign-off figures are the sign-off command's own.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block size | about 186,000 cells | 186,305 at synthesis (tile 20,993 x 8, spine 18,361); 215,983 cells with signal pins after layout (eight final tiles, the top after its tree) | bffc869, runs/perm_tile_synthesis.rst; fa90a90 |
-| Setup, tile, sign-off, SS | 0 ps | -21.5 ps, 2 of 7,200 endpoints (op_index[56] to head_match_reg) | fa90a90, runs/perm_tile_route_1.rst |
-| Hold, tile, sign-off, TT and FF | 0 ps | -6.6 ps at FF, 1 to 2 endpoints (ctl_launch to entry_valid[0]_reg) | fa90a90 |
-| Setup and hold, tile, every other mode and corner | 0 ps | met | fa90a90 |
-| Tile routing, LVS, DRC | clean | routing 0, LVS pass, DRC 0 of 258 rules | fa90a90 |
-| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | 0.455% (VSS), 0.404% (VDD) | fa90a90 |
-| Tile power, test=peak, TT | recorded | 10.8 mW | fa90a90 |
-| Setup, top, sign-off, SS | 0 ps | -41.8 ps, 186 of 10,307 endpoints (spine router and beat paths), func and capture | 2376b14, runs/perm_top_signoff_2.txt |
-| Hold, top, sign-off, every mode | 0 ps | -0.8 ps at FF, 2 endpoints (spine merge network) | 2376b14 |
-| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 2 pins over at SS (worst 0.3265 ns); 20 clock pins over (worst 143.3 ps) | 2376b14 |
-| Static IR drop, top | at most 1.8% (its share) | VDD 3.34%, VSS 2.78% | 2376b14 |
-| Top routing, LVS, DRC | clean | routing pass, LVS pass, DRC 7 markers of V5.M5.EN.1 (148 of 740 windows drawn) | 2376b14 |
-| Top power, test=peak, TT | recorded | 94.6 mW for the block (top cells 8.2 mW, tiles 8 x 10.8 mW) | 233569c, make own-idle-power |
-| Top detailed route and GDS | 0 violations | 0 after 8 iterations (2 h 1 min at 12 threads); GDS written | 233569c, runs/perm_top_route_2.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 passed; ir, drc, clocks, levels failed, slack and electrical open, crossings and macros failed only on stale pending rows, since removed | 2376b14, runs/perm_top_signoff_2.txt |
-| Partitioned latency | at most 5 cycles | 5 | bench, fa90a90 |
-| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, fa90a90 |
-| Partitioned interval per group | 1 cycle | 1 | bench, fa90a90 |
-| Full-width interval | 16 / W = 8 cycles | 8 | bench, fa90a90 |
-| Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | fa90a90 |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 2376b14 |
+| Setup, tile, sign-off, every mode and corner | 0 ps | +1.7 ps (fa90a90 before ECO 2: -21.5 ps) | 5ad5a5e, runs/perm_tile_eco_2.rst |
+| Hold, tile, sign-off, every mode and corner | 0 ps | +2.5 ps (fa90a90: -6.6 ps at FF) | 5ad5a5e |
+| Tile routing, LVS, DRC | clean | routing pass, LVS pass, DRC pass (36 of 72 windows drawn) | 5ad5a5e |
+| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.40%, VSS 0.45% | 5ad5a5e |
+| Tile power, test=peak, TT | recorded | 10.8 mW | 5ad5a5e |
+| Setup, top, sign-off, SS | 0 ps | -13.4 ps, 4 of 10,307 endpoints (op_valid[7] to u_tile7/op_valid), func and capture; run 5: -41.8 ps, 186 endpoints | 619ead4, runs/perm_top_signoff_3.txt |
+| Hold, top, sign-off, every mode | 0 ps | +7.9 ps | 619ead4 |
+| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 9 pins over at SS (worst 0.3561 ns); 2 clock pins over (61.4 ps), run 5: 20 (143.3 ps) | 619ead4 |
+| Static IR drop, top | at most 1.8% (its share) | VDD pass, VSS 2.53% (one row, 17.7 mV); run 5: VDD 3.34%, VSS 2.78% | 619ead4, runs/perm_top_route_3.rst |
+| Top routing, LVS, DRC | clean | routing, LVS and DRC pass | 619ead4 |
+| Top power, test=peak, TT | recorded | 94.6 mW for the block (tiles 8 x 10.8 mW) | 619ead4 |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (1 h 51 min at 12 threads); GDS written | 52b53eb, runs/perm_top_route_3.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | 5ad5a5e, runs/perm_tile_signoff_2.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; ir and clocks failed, slack and electrical open | 619ead4, runs/perm_top_signoff_3.txt |
+| Partitioned latency | at most 5 cycles | 5 | bench, 619ead4 |
+| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 619ead4 |
+| Partitioned interval per group | 1 cycle | 1 | bench, 619ead4 |
+| Full-width interval | 16 / W = 8 cycles | 8 | bench, 619ead4 |
+| Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 5ad5a5e |
+| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, 29 of 30) | 619ead4 |
 | Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | ffe6290 |
-| SLVT share | at most 28% of cells | tile 15.9%, top 10.4%, block 15.10% (scripts/checks/slvt_share.py on both final databases) | 233569c |
-| Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | fa90a90, check_floorplan.py |
-| Channels between tiles | at most 12 um | 8.208 um | 233569c |
-| Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 233569c |
-| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 233569c |
-| Idle power | at most 15% of peak | 2.82 mW, 3.0% of the 94.6 mW peak | 233569c |
-| Shift-mode IR drop | within the shares | tile 0.047%, top 2.471% (limit 1.8%), at 24.6 mW | 233569c |
-| Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | e8b4b94 |
-| Flat timing across levels | 0 ps | setup -41.9 ps at SS func (tile boundary -40.6 ps); hold -11.1 ps func TT, -57.1 ps shift FF at the top's output ports | 233569c, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile: 2 of 2 chains intact; top: 19 of 20 intact, chain 18 3 of 11 bits | fa90a90; 233569c |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, Icarus); capture pulses pass (RTL, final tile and top netlists) | 233569c |
+| SLVT share | at most 28% of cells | tile 15.73%, top 11.20%, block 15.09% (scripts/checks/slvt_share.py on both final databases) | 619ead4 |
+| Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | 5ad5a5e, check_floorplan.py |
+| Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
+| Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
+| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 619ead4 |
+| Idle power | at most 15% of peak | 2.83 mW, 3.0% of the 94.6 mW peak | 619ead4 |
+| Shift-mode IR drop | within the shares | tile 0.047%, top 2.324% (limit 1.8%, the same VSS rail as in func mode), at 24.6 mW | 619ead4 |
+| Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | 619ead4 |
+| Flat timing across levels | 0 ps | setup +3.8 ps; hold -18.2 ps at SS in func, -51.7 ps at FF in shift, at the top's ports | 619ead4, make flat-timing |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 chains and top 20 of 20 intact | 619ead4, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, Icarus, 233569c); capture pulses pass (RTL, final tile and top netlists) | 619ead4 |
 
 ## Using this repository
 
@@ -82,7 +83,7 @@ Other targets:
 | `make model` | the reference model's tests |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile |
 | `make tile-abstract` | the tile's LEF and its slow, typical and fast Liberty, one corner a session |
-| `make top-place`, `top-cts`, `top-route`, `top-final` | the top flow, in build/perm_top |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top flow, in build/perm_top; the ECO swaps cells of failing paths and slow edges to SLVT |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
@@ -131,73 +132,73 @@ Closing note for this stop. Figures name the commit whose files made the run.
 Closed:
 
 - RTL freeze, declared above at c547882, with coverage in CI.
-- Both levels are routed to GDS and have had their full `signoff run`. The
-  tile (fa90a90) ended SIGNOFF FAIL with 24 checks passed. The top, rebuilt
-  from synthesis as run 5 (flow files of 233569c, the tile of fa90a90), routed
-  with 0 violations and ended SIGNOFF FAIL at 2376b14 with 21 checks passed,
-  among them equiv, LVS, routing, power, gatesim, mutants (29 of 30, 20 of
-  20), coverage, structure, placement, grid, constrained, exceptions and sdc.
-- The first top run's misses are fixed in run 5: the tile LEF matches
-  (macros), the spine's crossings are listed (crossings), the spine's scan
-  outputs are buffered, slew misses at SS fell from 354 pins to 2, and the
-  scan ports' func and capture budgets no longer fail. Those two checks
-  failed in the full run only because their pending rows still stood; with
-  the rows removed, `signoff run --only crossings,macros,levels` passes both
-  (levels stays open on the tile).
-- Own scripts on the final databases (233569c): idle power 3.0% of peak
-  (pass), SLVT share 15.10% (pass), floorplan 25 of 25 (pass, after the chain
-  walk learned to pass lockup latches and long hold buffer chains; seen to
-  fail with a lockup latch disconnected), four-state on the RTL and capture
-  pulses on the RTL and both final netlists (pass). The W = 8 mutant check catches the launch-space
-  survivor. In `make own-checks` (233569c) 6 checks passed and shift-ir and
-  floorplan failed; floorplan failed there on the earlier chain walk and
-  passed 25 of 25 when run again after its fix (05dfc5b).
-- `bash .ci/run` on clean clones of 4dcad47 and of 03b4d98 (the last commit
-  before the README-only ones): 12 passed, 0 failed, each.
+- The tile is signed off. ECO 2 (found on the extracted wires, routed again in
+  full from its kept placement, then a slew step) gave SIGNOFF PASS with 26
+  checks passed at 5ad5a5e: setup +1.7 ps, hold +2.5 ps, scan outputs
+  buffered (runs/perm_tile_eco_2.rst, runs/perm_tile_signoff_2.txt).
+- Top run 6 (flow files of 52b53eb, ECO of 56eb05c, the tile of 5ad5a5e)
+  routed with 0 violations and ended SIGNOFF FAIL with 25 checks passed at
+  619ead4 (runs/perm_top_route_3.rst, runs/perm_top_signoff_3.txt). Against
+  run 5 it fixed the north strip's VDD feed and the south edge's
+  V5.M5.EN.1 markers (the M6 straps now keep clear of the tile halos), the
+  merge gates' clock pins (far registers moved to nearer leaves, 20 pins
+  over 60 ps down to 2), hold (+7.9 ps) and most of setup (-41.8 ps on 186
+  endpoints to -13.4 ps on 4). DRC, LVS, routing, levels, mutants, gatesim,
+  equiv and power pass.
+- The final scan shift passes on all 2 tile and 20 top chains (619ead4).
+  The earlier chain 18 failure was the test's: with zero-delay flop models a
+  register behind five more clock buffers took its neighbour's new value in
+  the same edge. The flop models now have 10 ps of output delay, and a chain
+  rewired to skip a flop still fails.
+- Own checks on the run 6 databases: floorplan 25 of 25, SLVT share 15.09%,
+  clock-path slew (does not apply), capture pulses on the RTL and both
+  netlists, idle power 3.0% of peak: all pass.
+- `bash .ci/run` on a clean clone of 5f163d1 (the last commit before the
+  README-only ones): 12 passed, 0 failed, in about 15 minutes.
 
 Open:
 
-- Top, in signoff/pending: setup -41.8 ps at SS (186 endpoints, spine router
-  and beat paths), hold -0.8 ps at FF (2 endpoints), 2 slew misses at SS,
-  20 clock pins over the 60 ps clock-pin slew limit at TT (worst 143.3 ps, in
-  the spine's merge networks), static drop VDD 3.34% and VSS 2.78% against
-  its 1.8% share, 7 DRC markers of V5.M5.EN.1 along the south edge, and the
-  levels check, which needs the tile's own PASS.
-- The top's drop is over its share in shift mode too (2.471%, own script
-  shift_ir). The 7 x 4 bump grid and the spine's narrow M5 straps are the
-  places to look; the grid has not been changed yet.
-- Flat timing across both levels (own script, sign-off's SPEF): setup
-  -41.9 ps at SS in func, hold -11.1 ps at TT in func and -57.1 ps at FF in
-  shift. The shift figure is at the top's output ports, whose budgets count
-  from a mean clock arrival that includes the tiles' registers when timed
-  flat, and was not reconciled with sign-off's +10.1 ps there.
-- Tile, in signoff/pending: setup -21.5 ps at SS (op_index[56] to
-  head_match_reg), hold -6.6 ps at FF, and the two unbuffered scan outputs.
-  The first ECO's session timed its swaps without wire parasitics (it never
-  read its SPEF), which is why it saw 85 ps more slack than sign-off. ECO 2
-  (branch tile-eco-2, runs/perm_tile_eco_2.rst) times on the extracted wires
-  and reached +5.0 ps setup and +1.9 ps hold in its own session, but its
-  detailed route stopped twice at DRT-1231 on an untouched scan enable pin.
-  The tile of main keeps the first ECO, and the top was built and signed off
-  with it.
-- Mutant survivors: tile 27 of 30 and 18 of 20, top 29 of 30 (2376b14). No
-  port-level test was added, because simulation of each survivor at W = 2
-  and W = 8, and a lockstep comparison of op_ready, res_valid, res_data,
-  ring_out and scan_out against the real RTL in all 12 runs, found no
-  difference that the specification forbids: the launch-space term at W = 2
-  (caught at W = 8 by tests/sim/mutant_tests.sh), entry_valid[1] in
-  launch_valid (unreachable in full-width mode), launch_head inverted (only
-  reloads the same head data), the compare gate's enable (power only),
-  request_seen in the crossing (one core cycle earlier, inside the bound that
-  the interface gives), and bit 15 of the solver's claimed map at the top.
-  These are reasons from reading and simulation, not proofs.
+- Top, in signoff/pending:
+  - static drop VSS 2.53% (17.7 mV) against the top's 1.8% share, all in
+    the spine's last row under the north tiles, whose outer VSS rail had no
+    via to the M5 straps because pdngen stopped them at the tile halo. VDD
+    passes. flow/top/pdn.tcl now keeps no halo above and below the tiles, and
+    its floorplan carries the straps to that rail, but the flow has not been
+    run with it. A metal ECO on the routed top was tried and not applied: 103
+    of 107 strap ends were blocked by M4 signal wires;
+  - clock-pin slew 61.4 ps on 2 pins at TT (limit 60), on a three-level tree
+    under one clock gate whose leaves span up to 64 um;
+  - setup -13.4 ps at SS on 4 lane inputs into tile 7's op_valid pin, whose
+    450 ps input budget counts from the spine's mean register clock arrival;
+  - slew over 0.32 ns on 9 pins at SS (worst 0.3561 ns), on long nets whose
+    drivers the ECO already swapped to SLVT.
+- Flat timing (own script, sign-off's SPEF, 619ead4): setup +3.8 ps, but hold
+  -18.2 ps at SS in func and -51.7 ps at FF in shift at the top's ports,
+  whose budgets count from a mean clock arrival that takes in the tiles'
+  registers when timed flat. Not reconciled with sign-off's hold (+7.9 ps).
+- Shift-mode IR (own script, 619ead4): tile 0.047% (pass), top 2.324%
+  (16.3 mV) against 1.8%, at the same VSS rail as the func-mode drop.
+- IR and hold reports (make ir-hold-reports, 619ead4): the eight hold
+  reports are copied, and the tile's func-mode drop at SS is 0.454% at
+  9.21 mW. The other IR runs had not ended when this was written and are
+  not claimed.
+- Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
+  (619ead4). No port-level test was added, because simulation of each
+  survivor at W = 2 and W = 8, and a lockstep comparison of op_ready,
+  res_valid, res_data, ring_out and scan_out against the real RTL in all 12
+  runs, found no difference that the specification forbids: the
+  launch-space term at W = 2 (caught at W = 8 by tests/sim/mutant_tests.sh),
+  entry_valid[1] in launch_valid (unreachable in full-width mode),
+  launch_head inverted (only reloads the same head data), the compare gate's
+  enable (power only), request_seen in the crossing (one core cycle earlier,
+  inside the bound that the interface gives), and bit 15 of the solver's
+  claimed map at the top. These are reasons from reading and simulation, not
+  proofs.
 - The bench already has the 12 runs that the sign-off design check allows, so
   a new directed test has to go into an existing run.
-- The final scan shift (make scan-shift-final, 233569c) flushes both tile
-  chains and 19 of the top's 20 chains intact, but chain 18 (spine, shift
-  group 2, 577 flops) brings only 3 of 11 bits out intact. The cause is not
-  found yet. Capture pulses pass on the RTL and both final netlists.
-- The shift- and func-mode IR and hold reports (make ir-hold-reports) had
-  copied the eight hold reports and finished the func runs at SS when this
-  stop ended (tile 0.455% at 9.21 mW, top 3.477% at 80.9 mW); the FF and
-  shift-mode runs had not ended and are not claimed.
+- Shift-mode timing in plain OpenSTA sees few spine registers, because under
+  the shift SDC's scan_en case the ASAP7 clock gates pass no edge. Sign-off
+  times them, and the flat-timing script reads mended copies of the gate
+  models.
+- The next run of the top should start from the floorplan with the new grid
+  script, and give the router's middle-settings gate a deeper tree.
