@@ -173,9 +173,14 @@ Open:
   - slew over 0.32 ns on 9 pins at SS (worst 0.3561 ns), on long nets whose
     drivers the ECO already swapped to SLVT.
 - Flat timing (own script, sign-off's SPEF, 619ead4): setup +3.8 ps, but hold
-  -18.2 ps at SS in func and -51.7 ps at FF in shift at the top's ports,
-  whose budgets count from a mean clock arrival that takes in the tiles'
-  registers when timed flat. Not reconciled with sign-off's hold (+7.9 ps).
+  -18.2 ps at SS in func and -51.7 ps at FF in shift. Most of it is at the
+  top's ports, whose budgets count from a mean clock arrival that takes in
+  the tiles' registers when timed flat. One boundary path is not: in shift
+  mode at FF the spine's beat_in_data registers reach tile 6's beat_data
+  registers 23.1 ps early, because the tile's own clock path (core mux, root
+  gate, six delay buffers) carries OCV and reconvergence that its view does
+  not. Sign-off's view-based hold reads +7.9 ps; a few ps of extra hold
+  margin at the tile's beat inputs would cover it.
 - Shift-mode IR (own script, 619ead4): tile 0.047% (pass), top 2.324%
   (16.3 mV) against 1.8%, at the same VSS rail as the func-mode drop.
 - IR and hold reports (make ir-hold-reports, 619ead4): the eight hold
