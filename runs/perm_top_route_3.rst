@@ -31,7 +31,8 @@ beyond it on either end. A scan of the grid found 21 such vias in run 5.
 
 The spine's top 8 um had no M6 strap, because the spine's strap pairs were
 counted from the bottom at a 5.4 um pitch. The worst VSS point (19.5 mV) was
-there, beside the north tiles.
+there, beside the north tiles, and was taken for the same cause. Run 6 showed
+that it was not (see What is left).
 
 The clock pins over the slew limit were under the merge stage's clock gates,
 whose registers lie in two groups 150 um apart. The tree builder balances its
