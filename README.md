@@ -183,10 +183,12 @@ Open:
   margin at the tile's beat inputs would cover it.
 - Shift-mode IR (own script, 619ead4): tile 0.047% (pass), top 2.324%
   (16.3 mV) against 1.8%, at the same VSS rail as the func-mode drop.
-- IR and hold reports (make ir-hold-reports, 619ead4): the eight hold
-  reports are copied, and the tile's func-mode drop at SS is 0.454% at
-  9.21 mW. The other IR runs had not ended when this was written and are
-  not claimed.
+- IR and hold reports (make ir-hold-reports, 619ead4, in
+  build/handoff/reports): all 8 drop runs and 8 hold reports ran. Tile drop
+  0.454% (func SS), 0.489% (func FF), 0.053% (shift SS), 0.051% (shift FF),
+  within its 0.6%. Top drop 2.592%, 2.910%, 2.384% and 2.683% in the same
+  order, over its 1.8% at the same VSS rail; at FF the tiles' power in the
+  top's runs comes from their views, so those two are estimates.
 - Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
   (619ead4). No port-level test was added, because simulation of each
   survivor at W = 2 and W = 8, and a lockstep comparison of op_ready,
