@@ -153,8 +153,9 @@ Closed:
 - Own checks on the run 6 databases: floorplan 25 of 25, SLVT share 15.09%,
   clock-path slew (does not apply), capture pulses on the RTL and both
   netlists, idle power 3.0% of peak: all pass.
-- `bash .ci/run` on a clean clone of 5f163d1 (the last commit before the
-  README-only ones): 12 passed, 0 failed, in about 15 minutes.
+- `bash .ci/run` on a clean clone of 5f163d1 (later commits change only
+  documents, run records and pending rows): 12 passed, 0 failed, in about
+  15 minutes.
 
 Open:
 
