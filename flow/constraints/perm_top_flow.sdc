@@ -52,14 +52,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# Slew limit for implementation
-# The kit's cells allow 320 ps, which sign-off checks on the routed
-# extraction. Run 6 met 320 ps at global route, yet nine pins read up to
-# 356 ps at SS after routing, on nets that timing repair had left at the limit,
-# where the repair margin of the slew repair does not reach. The flow holds
-# 280 ps, so that the routed figure stays under 320 ps.
-set_max_transition 280 [current_design]
-
 # Port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -92,7 +92,8 @@ export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
 # read -0.8 ps of hold at FF after a 10 ps margin.
 export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 15
-# Slew and capacitance repair to 80% of the limits. With no margin, the first
+# Slew and capacitance repair to 80% of the limits (65% at global route, in
+# pre_grt.tcl). With no margin, the first
 # routed top had 354 pins over the 320 ps slew limit at SS (worst 422 ps)
 # after extraction and the 5% derates.
 export SLEW_MARGIN            = 20
@@ -100,6 +101,7 @@ export CAP_MARGIN             = 20
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_HOOKS)/pre_grt.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl
