@@ -87,6 +87,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
+# One BUFx8 in front of each tile's core_clk pin, after the tree (post_cts.tcl).
+# At global route, run 7 without it read setup -16 ps at u_tile4/op_valid and
+# with it +9.8 ps, hold +9.7 ps.
+export PERM_TILE_CLOCK_DELAY  = BUFx8_ASAP7_75t_L
 # Repair to 30 ps of setup and 15 ps of hold. Run 5 repaired to zero and lost
 # 50 ps of setup from the tree's estimate to global route, and its sign-off
 # read -0.8 ps of hold at FF after a 10 ps margin.
