@@ -250,6 +250,39 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations (1 h 51 min at 12 threads)
      - 51,739 um2 design area at route
      - perm_top_route_3.rst, perm_top_signoff_3.txt
+   * - top 7, trial of a 280 ps flow slew limit
+     - d0e3e2a
+     - 2
+     - clock tree (both arms), stopped
+     - -107.3 after the tree (flow)
+     - -3,812 (flow)
+     - not judged
+     - not reached
+     - not run
+     - not recorded
+     - perm_top_route_4.rst
+   * - top 7, arm without the tile clock delay
+     - 37c31c0
+     - 2
+     - global route, stopped in hold repair
+     - -46.1 at global route (flow)
+     - -2,103 (flow)
+     - +13.4 after the tree (flow)
+     - 0
+     - not run
+     - not recorded
+     - perm_top_route_4.rst
+   * - top 7
+     - 73426d0 (flow and ECO)
+     - 2
+     - detailed route, ECO (SLVT swaps), GDS, full sign-off
+     - -23.0 (sign-off, SS, 10 endpoints); -20.2 at global route (flow)
+     - -97.2 over 10 endpoints (sign-off)
+     - +5.5 (sign-off)
+     - 0
+     - 0 after 7 iterations (1 h 22 min at 14 threads)
+     - 51,858 um2 design area at route
+     - perm_top_route_4.rst, perm_top_signoff_4.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -13,11 +13,13 @@ clock generator.
 ![Routed top level](runs/perm_top_routed.png)
 
 The design is **not signed off**. The tile is: its full sign-off run gave
-SIGNOFF PASS with 26 checks passed (5ad5a5e). The top (run 6, sign-off at
-619ead4) ended SIGNOFF FAIL with 25 checks passed, on one row's VSS drop,
-two clock pins at 61.4 ps against 60 ps, setup -13.4 ps on four lane inputs
-and nine slew pins. Every miss stands in signoff/pending with its figure (see
-[What is open](#what-is-open)).
+SIGNOFF PASS with 26 checks passed (5ad5a5e). The top (run 7, sign-off at
+73426d0) ended SIGNOFF FAIL with 25 checks passed. Its static drop and
+clock-pin slew, which failed in run 6, pass; the command failed them again
+only for their pending rows, which are now taken out. Open are setup
+-23.0 ps on 10 endpoints, one slew pin at 0.3506 ns, and two port registers
+whose clock arrives 54.9 ps from the mean against 50 ps. Every miss stands in
+signoff/pending with its figure (see [What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -32,28 +34,29 @@ Sign-off figures are the sign-off command's own.
 | Tile routing, LVS, DRC | clean | routing pass, LVS pass, DRC pass (36 of 72 windows drawn) | 5ad5a5e |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.40%, VSS 0.45% | 5ad5a5e |
 | Tile power, test=peak, TT | recorded | 10.8 mW | 5ad5a5e |
-| Setup, top, sign-off, SS | 0 ps | -13.4 ps, 4 of 10,307 endpoints (op_valid[7] to u_tile7/op_valid), func and capture; run 5: -41.8 ps, 186 endpoints | 619ead4, runs/perm_top_signoff_3.txt |
-| Hold, top, sign-off, every mode | 0 ps | +7.9 ps | 619ead4 |
-| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 9 pins over at SS (worst 0.3561 ns); 2 clock pins over (61.4 ps), run 5: 20 (143.3 ps) | 619ead4 |
-| Static IR drop, top | at most 1.8% (its share) | VDD pass, VSS 2.53% (one row, 17.7 mV); run 5: VDD 3.34%, VSS 2.78% | 619ead4, runs/perm_top_route_3.rst |
-| Top routing, LVS, DRC | clean | routing, LVS and DRC pass | 619ead4 |
-| Top power, test=peak, TT | recorded | 94.6 mW for the block (tiles 8 x 10.8 mW) | 619ead4 |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (1 h 51 min at 12 threads); GDS written | 52b53eb, runs/perm_top_route_3.rst |
+| Setup, top, sign-off, SS | 0 ps | -23.0 ps, 10 of 10,307 endpoints (u_beat.address[0] to beat_in_data[22]), func and capture; run 6: -13.4 ps, 4 endpoints (op_valid into the tiles, which now pass) | 73426d0, runs/perm_top_signoff_4.txt |
+| Hold, top, sign-off, every mode | 0 ps | +5.5 ps (run 6: +7.9 ps) | 73426d0 |
+| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 1 pin over at SS (0.3506 ns, a net driven by u_tile2); clock pins pass; run 6: 9 pins (0.3561 ns) and 2 clock pins (61.4 ps) | 73426d0 |
+| Port registers' clock arrival, top | within 50 ps of the mean | 54.9 ps on 2 of 7 (u_spine_router.u_loop.assigned[46]_reg at 721.3 ps, mean 666.4 ps); run 6 passed | 73426d0 |
+| Static IR drop, top | at most 1.8% (its share) | VDD 1.05%, VSS 1.15%; run 6: VSS 2.53% (one row) | 73426d0, runs/perm_top_route_4.rst |
+| Top routing, LVS, DRC | clean | routing, LVS and DRC pass | 73426d0 |
+| Top power, test=peak, TT | recorded | 94.7 mW for the block (tiles 8 x 10.8 mW) | 73426d0 |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (1 h 22 min at 14 threads); GDS written | 73426d0, runs/perm_top_route_4.rst |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | 5ad5a5e, runs/perm_tile_signoff_2.txt |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; ir and clocks failed, slack and electrical open | 619ead4, runs/perm_top_signoff_3.txt |
-| Partitioned latency | at most 5 cycles | 5 | bench, 619ead4 |
-| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 619ead4 |
-| Partitioned interval per group | 1 cycle | 1 | bench, 619ead4 |
-| Full-width interval | 16 / W = 8 cycles | 8 | bench, 619ead4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; ir failed on its stale pending row only, clocks on the port-register skew; slack and electrical open | 73426d0, runs/perm_top_signoff_4.txt |
+| Partitioned latency | at most 5 cycles | 5 | bench, 73426d0 |
+| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 73426d0 |
+| Partitioned interval per group | 1 cycle | 1 | bench, 73426d0 |
+| Full-width interval | 16 / W = 8 cycles | 8 | bench, 73426d0 |
 | Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 5ad5a5e |
-| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, 29 of 30) | 619ead4 |
+| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, 29 of 30) | 73426d0 |
 | Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | ffe6290 |
 | SLVT share | at most 28% of cells | tile 15.73%, top 11.20%, block 15.09% (scripts/checks/slvt_share.py on both final databases) | 619ead4 |
 | Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | 5ad5a5e, check_floorplan.py |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
 | Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 619ead4 |
-| Idle power | at most 15% of peak | 2.83 mW, 3.0% of the 94.6 mW peak | 619ead4 |
+| Idle power | at most 15% of peak | 2.84 mW, 3.0% of the 94.7 mW peak | 73426d0 |
 | Shift-mode IR drop | within the shares | tile 0.047%, top 2.324% (limit 1.8%, the same VSS rail as in func mode), at 24.6 mW | 619ead4 |
 | Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | 619ead4 |
 | Flat timing across levels | 0 ps | setup +3.8 ps; hold -18.2 ps at SS in func, -51.7 ps at FF in shift, at the top's ports | 619ead4, make flat-timing |
@@ -136,62 +139,56 @@ Closed:
   full from its kept placement, then a slew step) gave SIGNOFF PASS with 26
   checks passed at 5ad5a5e: setup +1.7 ps, hold +2.5 ps, scan outputs
   buffered (runs/perm_tile_eco_2.rst, runs/perm_tile_signoff_2.txt).
-- Top run 6 (flow files of 52b53eb, ECO of 56eb05c, the tile of 5ad5a5e)
-  routed with 0 violations and ended SIGNOFF FAIL with 25 checks passed at
-  619ead4 (runs/perm_top_route_3.rst, runs/perm_top_signoff_3.txt). Against
-  run 5 it fixed the north strip's VDD feed and the south edge's
-  V5.M5.EN.1 markers (the M6 straps now keep clear of the tile halos), the
-  merge gates' clock pins (far registers moved to nearer leaves, 20 pins
-  over 60 ps down to 2), hold (+7.9 ps) and most of setup (-41.8 ps on 186
-  endpoints to -13.4 ps on 4). DRC, LVS, routing, levels, mutants, gatesim,
-  equiv and power pass.
-- The final scan shift passes on all 2 tile and 20 top chains (619ead4).
-  The earlier chain 18 failure was the test's: with zero-delay flop models a
-  register behind five more clock buffers took its neighbour's new value in
-  the same edge. The flop models now have 10 ps of output delay, and a chain
-  rewired to skip a flop still fails.
-- Own checks on the run 6 databases: floorplan 25 of 25, SLVT share 15.09%,
-  clock-path slew (does not apply), capture pulses on the RTL and both
-  netlists, idle power 3.0% of peak: all pass.
-- `bash .ci/run` on a clean clone of 5f163d1 (later commits change only
-  documents, run records and pending rows): 12 passed, 0 failed, in about
-  15 minutes.
+- Top run 7 (flow files and ECO of 73426d0, the tile of 5ad5a5e) routed with
+  0 violations and ended SIGNOFF FAIL with 25 checks passed at 73426d0
+  (runs/perm_top_route_4.rst, runs/perm_top_signoff_4.txt). Against run 6
+  it fixed the static drop (VSS 2.53% to 1.15%, VDD 1.05%; the grid now
+  reaches the spine's last rails), the clock-pin slew (far registers get a
+  copy of their leaf buffer), the lane-input setup into the tiles (one
+  buffer ahead of each tile's core_clk pin) and eight of the nine slew pins
+  (a 35% margin for the slew repair at global route). DRC, LVS, routing,
+  levels, mutants, gatesim, equiv, power and IR pass. The full run failed the
+  drop and clock-slew items a second time for their pending rows, which
+  nothing failed under any more; the rows are taken out, and `signoff run
+  --only ir,clocks,slack,electrical` after that passes ir.
+- Idle power on run 7: 2.84 mW, 3.0% of the 94.7 mW peak (73426d0).
+- `bash .ci/run` on a clean clone of 0856dbd (later commits change only
+  documents and run records): 12 passed, 0 failed, in about 18 minutes.
 
 Open:
 
-- Top, in signoff/pending:
-  - static drop VSS 2.53% (17.7 mV) against the top's 1.8% share, all in
-    the spine's last row under the north tiles, whose outer VSS rail had no
-    via to the M5 straps because pdngen stopped them at the tile halo. VDD
-    passes. flow/top/pdn.tcl now keeps no halo above and below the tiles, and
-    its floorplan carries the straps to that rail, but the flow has not been
-    run with it. A metal ECO on the routed top was tried and not applied: 103
-    of 107 strap ends were blocked by M4 signal wires;
-  - clock-pin slew 61.4 ps on 2 pins at TT (limit 60), on a three-level tree
-    under one clock gate whose leaves span up to 64 um;
-  - setup -13.4 ps at SS on 4 lane inputs into tile 7's op_valid pin, whose
-    450 ps input budget counts from the spine's mean register clock arrival;
-  - slew over 0.32 ns on 9 pins at SS (worst 0.3561 ns), on long nets whose
-    drivers the ECO already swapped to SLVT.
-- Flat timing (own script, sign-off's SPEF, 619ead4): setup +3.8 ps, but hold
-  -18.2 ps at SS in func and -51.7 ps at FF in shift. Most of it is at the
-  top's ports, whose budgets count from a mean clock arrival that takes in
-  the tiles' registers when timed flat. One boundary path is not: in shift
-  mode at FF the spine's beat_in_data registers reach tile 6's beat_data
-  registers 23.1 ps early, because the tile's own clock path (core mux, root
-  gate, six delay buffers) carries OCV and reconvergence that its view does
-  not. Sign-off's view-based hold reads +7.9 ps; a few ps of extra hold
-  margin at the tile's beat inputs would cover it.
-- Shift-mode IR (own script, 619ead4): tile 0.047% (pass), top 2.324%
-  (16.3 mV) against 1.8%, at the same VSS rail as the func-mode drop.
-- IR and hold reports (make ir-hold-reports, 619ead4, in
-  build/handoff/reports): all 8 drop runs and 8 hold reports ran. Tile drop
-  0.454% (func SS), 0.489% (func FF), 0.053% (shift SS), 0.051% (shift FF),
-  within its 0.6%. Top drop 2.592%, 2.910%, 2.384% and 2.683% in the same
-  order, over its 1.8% at the same VSS rail; at FF the tiles' power in the
-  top's runs comes from their views, so those two are estimates.
+- Top, in signoff/pending (73426d0):
+  - setup -23.0 ps at SS in func and capture on 10 of 10,307 endpoints,
+    from the router's beat registers (u_beat.address) into the merge stage's
+    beat_in_data registers. The launch clock passes nine of the tree
+    builder's delay buffers and arrives at 709 ps, the capture clock two and
+    555 ps. The ECO swapped 126 cells to SLVT and left -23.9 ps on its own
+    view; it swaps no scan flops;
+  - one pin over the 0.32 ns slew limit at SS (0.3506 ns), on beat_out_data[82],
+    which u_tile2's output pin drives over 139 um to three registers, so no
+    top cell drives it;
+  - port-register clock arrival 54.9 ps from the mean at SS (at most 50 ps),
+    u_spine_router.u_loop.assigned[46]_reg at 721.3 ps against the mean
+    666.4 ps, 2 of 7 port registers; run 6 passed this item, and the clock
+    path has not been traced.
+- A next top run can delay the merge stage's gated tree after the tree is
+  built (in run 6 its registers' outputs into the tiles kept 52 ps or more of
+  setup), which would serve the setup misses and the flat hold into tile 6's
+  beat registers, and buffer long nets at tile output pins before the route.
+- Own checks on run 7 not finished in this stop: the shift-mode IR, SLVT
+  share, floorplan, clock-path slew, four-state and capture-pulse checks,
+  flat timing, the final scan shift, and the IR and hold reports were started
+  on the run 7 databases; their figures on run 6 (619ead4) were: shift IR top
+  2.324% (the VSS rail that run 7 fixed), tile 0.047%; SLVT 15.09%;
+  floorplan 25 of 25; flat setup +3.8 ps, hold -18.2 ps (func SS) and
+  -51.7 ps (shift FF, at the top's ports, whose budgets count from a mean
+  clock arrival that takes in the tiles' registers when timed flat), with
+  -23.1 ps from the spine's beat_in_data registers into tile 6's beat_data
+  registers; all 22 chains flushed; top IR and hold reports over 1.8% at the
+  same VSS rail. The shift_ir and flat_timing rows in signoff/pending still
+  carry the run 6 figures.
 - Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
-  (619ead4). No port-level test was added, because simulation of each
+  (73426d0). No port-level test was added, because simulation of each
   survivor at W = 2 and W = 8, and a lockstep comparison of op_ready,
   res_valid, res_data, ring_out and scan_out against the real RTL in all 12
   runs, found no difference that the specification forbids: the
@@ -208,5 +205,3 @@ Open:
   the shift SDC's scan_en case the ASAP7 clock gates pass no edge. Sign-off
   times them, and the flat-timing script reads mended copies of the gate
   models.
-- The next run of the top should start from the floorplan with the new grid
-  script, and give the router's middle-settings gate a deeper tree.
