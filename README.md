@@ -51,15 +51,15 @@ Sign-off figures are the sign-off command's own.
 | Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 5ad5a5e |
 | Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, 29 of 30) | 73426d0 |
 | Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | ffe6290 |
-| SLVT share | at most 28% of cells | tile 15.73%, top 11.20%, block 15.09% (scripts/checks/slvt_share.py on both final databases) | 619ead4 |
+| SLVT share | at most 28% of cells | tile 15.73%, top 10.11%, block 14.90% (scripts/checks/slvt_share.py on both final databases) | 73426d0 |
 | Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | 5ad5a5e, check_floorplan.py |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 619ead4 |
+| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 73426d0 |
 | Idle power | at most 15% of peak | 2.84 mW, 3.0% of the 94.7 mW peak | 73426d0 |
-| Shift-mode IR drop | within the shares | tile 0.047%, top 2.324% (limit 1.8%, the same VSS rail as in func mode), at 24.6 mW | 619ead4 |
+| Shift-mode IR drop | within the shares | tile 0.047%, top 1.054% (run 6: 2.324%), at 24.7 mW | 73426d0 |
 | Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | 619ead4 |
-| Flat timing across levels | 0 ps | setup +3.8 ps; hold -18.2 ps at SS in func, -51.7 ps at FF in shift, at the top's ports | 619ead4, make flat-timing |
+| Flat timing across levels | 0 ps | setup -52.6 ps (tile to tile through the spine, func SS); hold -10.9 ps (func FF), -39.8 ps (shift FF, at the top's ports); run 6: +3.8 and -51.7 ps | 73426d0, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 chains and top 20 of 20 intact | 619ead4, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, Icarus, 233569c); capture pulses pass (RTL, final tile and top netlists) | 619ead4 |
 
@@ -152,6 +152,11 @@ Closed:
   nothing failed under any more; the rows are taken out, and `signoff run
   --only ir,clocks,slack,electrical` after that passes ir.
 - Idle power on run 7: 2.84 mW, 3.0% of the 94.7 mW peak (73426d0).
+- Own checks on run 7 (73426d0): shift-mode IR tile 0.047%, top 1.054%
+  (7.38 mV, was 2.324%), together 1.100% against 2.4%; SLVT share tile
+  15.73%, top 10.11%, block 14.90%; floorplan 25 of 25; clock-path slew does
+  not apply (no SDC limits it); four-state pass; capture pulses pass on the
+  RTL. All pass.
 - `bash .ci/run` on a clean clone of 0856dbd (later commits change only
   documents and run records): 12 passed, 0 failed, in about 18 minutes.
 
@@ -175,18 +180,21 @@ Open:
   built (in run 6 its registers' outputs into the tiles kept 52 ps or more of
   setup), which would serve the setup misses and the flat hold into tile 6's
   beat registers, and buffer long nets at tile output pins before the route.
-- Own checks on run 7 not finished in this stop: the shift-mode IR, SLVT
-  share, floorplan, clock-path slew, four-state and capture-pulse checks,
-  flat timing, the final scan shift, and the IR and hold reports were started
-  on the run 7 databases; their figures on run 6 (619ead4) were: shift IR top
-  2.324% (the VSS rail that run 7 fixed), tile 0.047%; SLVT 15.09%;
-  floorplan 25 of 25; flat setup +3.8 ps, hold -18.2 ps (func SS) and
-  -51.7 ps (shift FF, at the top's ports, whose budgets count from a mean
-  clock arrival that takes in the tiles' registers when timed flat), with
-  -23.1 ps from the spine's beat_in_data registers into tile 6's beat_data
-  registers; all 22 chains flushed; top IR and hold reports over 1.8% at the
-  same VSS rail. The shift_ir and flat_timing rows in signoff/pending still
-  carry the run 6 figures.
+- Flat timing (own script, sign-off's SPEF, 73426d0): setup -52.6 ps at SS
+  on paths from one tile through the spine into another (u_tile3's
+  ctl_fw_match_reg into u_tile7's operand buffer), which sign-off's
+  view-based timing does not count among its misses; the difference is taken
+  to come from the clock paths inside the two tiles, under OCV with no common
+  path, which the views do not carry, and was not traced further. Hold
+  -10.9 ps at FF in func from the lane inputs into the tiles' operand
+  buffers, -39.8 ps at FF in shift at the top's ports (whose budgets count
+  from a mean clock arrival that takes in the tiles' registers when timed
+  flat), and -1.6 ps across the boundary in shift. Run 6 (619ead4) read setup
+  +3.8 ps and hold -51.7 ps.
+- Own checks on run 7 not finished when this note was written: the capture
+  pulses on the final netlists, the W = 8 mutant check, the final scan shift
+  and the IR and hold reports (on run 6 all passed except the top's IR
+  reports, over 1.8% at the VSS rail that run 7 fixed).
 - Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
   (73426d0). No port-level test was added, because simulation of each
   survivor at W = 2 and W = 8, and a lockstep comparison of op_ready,
