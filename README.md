@@ -150,7 +150,9 @@ Closed:
   levels, mutants, gatesim, equiv, power and IR pass. The full run failed the
   drop and clock-slew items a second time for their pending rows, which
   nothing failed under any more; the rows are taken out, and `signoff run
-  --only ir,clocks,slack,electrical` after that passes ir.
+  --only ir,clocks,slack,electrical` after that (0856dbd) passes ir and
+  leaves clocks, slack and electrical open under their pending rows
+  (runs/perm_top_signoff_4_pending.txt).
 - Idle power on run 7: 2.84 mW, 3.0% of the 94.7 mW peak (73426d0).
 - Own checks on run 7 (73426d0): shift-mode IR tile 0.047%, top 1.054%
   (7.38 mV, was 2.324%), together 1.100% against 2.4%; SLVT share tile
@@ -191,9 +193,9 @@ Open:
   from a mean clock arrival that takes in the tiles' registers when timed
   flat), and -1.6 ps across the boundary in shift. Run 6 (619ead4) read setup
   +3.8 ps and hold -51.7 ps.
-- Own checks on run 7 not finished when this note was written: the capture
-  pulses on the final netlists, the W = 8 mutant check, the final scan shift
-  and the IR and hold reports (on run 6 all passed except the top's IR
+- Own checks on run 7 not finished when this note was written: the W = 8
+  mutant check, the final scan shift and the IR and hold reports (the capture
+  pulses passed on the final tile and top netlists, 0 of 1,064 probes wrong) (on run 6 all passed except the top's IR
   reports, over 1.8% at the VSS rail that run 7 fixed).
 - Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
   (73426d0). No port-level test was added, because simulation of each
