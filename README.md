@@ -157,8 +157,7 @@ Closed:
 - Own checks on run 7 (73426d0): shift-mode IR tile 0.047%, top 1.054%
   (7.38 mV, was 2.324%), together 1.100% against 2.4%; SLVT share tile
   15.73%, top 10.11%, block 14.90%; floorplan 25 of 25; clock-path slew does
-  not apply (no SDC limits it); four-state pass; capture pulses pass on the
-  RTL. All pass.
+  not apply (no SDC limits it); four-state pass. All pass.
 - `bash .ci/run` on a clean clone of 0856dbd (later commits change only
   documents and run records): 12 passed, 0 failed, in about 18 minutes.
 
@@ -194,8 +193,10 @@ Open:
   flat), and -1.6 ps across the boundary in shift. Run 6 (619ead4) read setup
   +3.8 ps and hold -51.7 ps.
 - Own checks on run 7 not finished when this note was written: the W = 8
-  mutant check, the final scan shift and the IR and hold reports (the capture
-  pulses passed on the final tile and top netlists, 0 of 1,064 probes wrong) (on run 6 all passed except the top's IR
+  mutant check, the final scan shift and the IR and hold reports. The
+  capture-pulse check passed on the RTL and the final tile netlist and was
+  stopped on the final top netlist after its first (func) run, 0 of 1,064
+  probes wrong; on run 6 it passed on all three (on run 6 all passed except the top's IR
   reports, over 1.8% at the VSS rail that run 7 fixed).
 - Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
   (73426d0). No port-level test was added, because simulation of each
