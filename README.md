@@ -159,7 +159,8 @@ Closed:
   15.73%, top 10.11%, block 14.90%; floorplan 25 of 25; clock-path slew does
   not apply (no SDC limits it); four-state pass. All pass.
 - `bash .ci/run` on a clean clone of 0856dbd (later commits change only
-  documents and run records): 12 passed, 0 failed, in about 18 minutes.
+  documents, run records and pending rows): 12 passed, 0 failed, in about
+  18 minutes.
 
 Open:
 
