@@ -76,10 +76,14 @@ tile-final: tile-eco
 	$(TILE_FLOW) finish
 
 # Write each corner's timing view in a session of its own, so that no view
-# takes another corner's clock-to-output.
+# takes another corner's clock-to-output. Each corner is also written at four
+# input slews and joined into setup and hold tables over the slew, because a
+# view timed at an ideal input slew read 104 ps kinder than flat timing on a
+# tile input that the top drove at 420 ps.
+TILE_VIEW_SLEWS ?= 0 80 200 400
 TILE_VIEW = env PERM_VIEW_RESULTS=$(TILE_RESULTS) PERM_VIEW_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
   PERM_VIEW_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
-  openroad -no_splash -threads $(TILE_THREADS) -exit $(TILE_ROOT)/flow/tile/write_views.tcl
+  openroad -no_splash -threads 1 -exit $(TILE_ROOT)/flow/tile/write_views.tcl
 
 tile-abstract: tile-final
 	$(MAKE) --no-print-directory tile-views
@@ -87,11 +91,21 @@ tile-abstract: tile-final
 # The views alone, from the finished tile
 .PHONY: tile-views
 tile-views:
-	mkdir -p $(TILE_WORK)/logs
+	mkdir -p $(TILE_WORK)/logs $(TILE_WORK)/views
+	pids=; for corner in slow typical fast; do \
+	  for slew in $(TILE_VIEW_SLEWS); do \
+	    mkdir -p $(TILE_WORK)/views/$${corner}_$$slew; \
+	    PERM_VIEW_CORNER=$$corner PERM_VIEW_SLEW=$$slew PERM_VIEW_OUT=$(TILE_WORK)/views/$${corner}_$$slew \
+	      $(TILE_VIEW) > $(TILE_WORK)/logs/views_$${corner}_$$slew.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	for corner in slow typical fast; do \
-	  PERM_VIEW_CORNER=$$corner $(TILE_VIEW) > $(TILE_WORK)/logs/views_$$corner.log 2>&1 || exit 1; \
-	  tail -n 1 $(TILE_WORK)/logs/views_$$corner.log; \
+	  tail -n 1 $(TILE_WORK)/logs/views_$${corner}_0.log; \
+	  python3 $(TILE_ROOT)/flow/tile/merge_views.py --max-transition 320 --out $(TILE_RESULTS)/perm_tile_$$corner.lib \
+	    $(foreach slew,$(TILE_VIEW_SLEWS),$(slew)=$(TILE_WORK)/views/$${corner}_$(slew)/perm_tile_$$corner.lib) || exit 1; \
 	done
+	cp $(TILE_WORK)/views/slow_0/perm_tile.lef $(TILE_RESULTS)/perm_tile.lef
 
 tile-clean:
 	rm -rf $(TILE_WORK)

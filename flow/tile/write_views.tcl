@@ -37,6 +37,14 @@ if {$stage eq "6_final"} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Drive the data inputs at the view's input slew
+# The view's setup and hold values are scalars, exactly right only at the
+# slew they were timed at. Each slew is written in its own session, and
+# merge_views.py joins them into tables over the input slew.
+if {[info exists ::env(PERM_VIEW_SLEW)]} {
+  set_input_transition $::env(PERM_VIEW_SLEW) [all_inputs -no_clocks]
+}
+
 # Write the views
 set views $results
 if {[info exists ::env(PERM_VIEW_OUT)]} {
