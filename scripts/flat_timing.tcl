@@ -176,9 +176,39 @@ if {![llength $missing]} {
 
 # Read constraints
 # The tree is built, so the SDC takes port budgets from the mean register
-# arrival, tiles included.
+# arrival. Sign-off times the top with the tiles as blocks, so that mean takes
+# in the spine's registers alone. Timed flat, the tiles' registers would join
+# it and move the reference, so once the SDC has read the arrival helper, its
+# register list is narrowed to registers outside the tiles.
 set ::clock_tree_built 1
+rename source ::flat_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    catch {rename ::clock_arrival::every_latency {}}
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::every_latency $skip] {
+        dict for {pin corners} $pins {
+          if {[lindex [split [sta::get_full_name $pin] /] 0] ni $::tiles} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    incr ::spine_reference
+  }
+  return $result
+}
+set ::spine_reference 0
 source $sdc
+rename source {}
+rename ::flat_source source
+if {$::spine_reference == 0} {
+  error "$sdc did not read the arrival helper, so the port budgets have no reference"
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
