@@ -610,6 +610,21 @@ from the mean clock arrival at the port registers, and those registers must
 lie within 50 ps of that mean at every corner, so the operand, result and beat
 registers hang directly under the tile's root gate.
 
+The top's tree has one insertion target for core_clk. Every group of spine
+registers below one clock gate, clock mux or the port, and every tile's
+registers, must reach the same mean arrival at SS, counted midway between
+early and late as the port budgets count it. A tile's registers are reached
+at its core_clk pin arrival plus the insertion that its timing view gives
+(the midpoint of the view's min_clock_tree_path and max_clock_tree_path arcs,
+357 ps at SS for the tile of 5ad5a5e). The target is the latest group's
+arrival once the tree builder's own delay buffers are taken out, since a
+group can be delayed but not sped up, and every other group and tile is
+padded up to it with chains of BUFx8 at its gate. At global route the chains
+are trimmed toward the tiles' mean on the routed estimate. With all groups at
+one mean, a spine register and a tile register see the same clock, so the
+tile budgets below and the top's port budgets, which count from the spine's
+mean, refer to the same edge.
+
 Inside a tile the clock passes a clock mux (``perm_clock_mux``, the controlled
 core_clk or the tile's shift_clk, selected by scan_en), then the root clock
 gate, which stops the whole tile when it is idle, and stage gates below that.

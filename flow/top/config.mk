@@ -87,10 +87,13 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
-# One BUFx8 in front of each tile's core_clk pin, after the tree (post_cts.tcl).
-# At global route, run 7 without it read setup -16 ps at u_tile4/op_valid and
-# with it +9.8 ps, hold +9.7 ps.
-export PERM_TILE_CLOCK_DELAY  = BUFx8_ASAP7_75t_L
+# The core clock's branches and the tiles are balanced after the tree to one
+# insertion target, with chains of this cell (clock_balance.tcl).
+export PERM_TOP_HOOKS        = $(TOP_HOOKS)
+export PERM_CLOCK_DELAY_CELL = BUFx8_ASAP7_75t_L
+# Tile output nets longer than 60 um get a buffer at the pin (post_cts.tcl).
+export PERM_TILE_PIN_BUFFER        = BUFx4f_ASAP7_75t_L
+export PERM_TILE_PIN_BUFFER_LENGTH = 60
 # Repair to 30 ps of setup and 15 ps of hold. Run 5 repaired to zero and lost
 # 50 ps of setup from the tree's estimate to global route, and its sign-off
 # read -0.8 ps of hold at FF after a 10 ps margin.

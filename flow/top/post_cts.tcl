@@ -1,5 +1,10 @@
 # Timing repair against the built tree
 
+# Keep the tree as built, for the balance step's own trials
+if {[info exists ::env(PERM_CTS_SNAPSHOT)]} {
+  write_db $::env(RESULTS_DIR)/4_1_tree.odb
+}
+
 # Release the spine's clock gates
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && [string match u_spine_clocks.* [$inst getName]]} {
@@ -141,44 +146,77 @@ dict for {tree members} $leaves {
 }
 puts "gave $cloned_pins far register clock pins $cloned copies of their leaf buffers"
 
-# Delay the tiles' core clock by one buffer
-# With PERM_TILE_CLOCK_DELAY naming a buffer, each tile's core_clk pin gets
-# one more buffer in front of it, beside the pin in the spine. The tree builder
-# balances the spine's registers late against the tiles' registers (in run 6
-# the spine's mean arrival was 717 ps at SS, the tiles' pins 228 ps plus their
-# 401 ps insertion), so the lane inputs, whose budget counts from the spine's
-# mean arrival, reached the tiles' op_valid pins 9 to 13 ps late, while the
-# tiles' outputs into the spine kept 21 ps of setup slack that repair can add to.
-if {[info exists ::env(PERM_TILE_CLOCK_DELAY)] && $::env(PERM_TILE_CLOCK_DELAY) ne ""} {
-  set delay_master [[ord::get_db] findMaster $::env(PERM_TILE_CLOCK_DELAY)]
-  if {$delay_master eq "NULL"} {
-    error "PERM_TILE_CLOCK_DELAY names no cell: $::env(PERM_TILE_CLOCK_DELAY)"
+# Balance the core clock's branches to one insertion target
+# The tree builder balances each gated net on its own and pads the shorter
+# ones with delay buffers. Run 7 left the router's registers at 768 ps (SS,
+# late) and the merge stage's at 636 ps, while the tiles' registers sat at
+# 674 ps, so the router-to-merge paths missed setup by 23 ps and the port
+# registers spread by 55 ps. Its delay buffers are taken out here, every group
+# of registers below one clock gate or mux is timed, and each group and each
+# tile (pin arrival plus the insertion that its view gives) is padded up to the
+# latest of them.
+if {[info exists ::env(PERM_CLOCK_DELAY_CELL)] && $::env(PERM_CLOCK_DELAY_CELL) ne ""} {
+  source $::env(PERM_TOP_HOOKS)/clock_balance.tcl
+}
+
+# Buffer long nets at the tiles' output pins
+# A tile's output cell drives its pin through the tile's own wiring, and the
+# top's repair cannot size it. In run 7 beat_out_data[82] ran 139 um from
+# u_tile2's pin to three registers and read 0.3506 ns of slew at SS against
+# the 0.32 ns limit. Each net longer than PERM_TILE_PIN_BUFFER_LENGTH gets a
+# buffer beside the pin, which the repair below can size.
+if {[info exists ::env(PERM_TILE_PIN_BUFFER)] && $::env(PERM_TILE_PIN_BUFFER) ne ""} {
+  set pin_master [[ord::get_db] findMaster $::env(PERM_TILE_PIN_BUFFER)]
+  if {$pin_master eq "NULL"} {
+    error "PERM_TILE_PIN_BUFFER names no cell: $::env(PERM_TILE_PIN_BUFFER)"
   }
+  set length_limit [expr {$::env(PERM_TILE_PIN_BUFFER_LENGTH) * $dbu}]
   set core_box [$block getCoreArea]
   set centre_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-  set delayed 0
+  set buffered 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm core_clk]
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [expr {$pin_y < $centre_y ? 2 * $dbu : -3 * $dbu}]
-    set name "tile_clock_delay_[$inst getName]"
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    $buffer setLocation $pin_x [expr {$pin_y + $step}]
-    $buffer setPlacementStatus PLACED
-    set delayed_net [odb::dbNet_create $block "${name}_net"]
-    $delayed_net setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed_net
-    $pin connect $delayed_net
-    incr delayed
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set box [$pin getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x_min $pin_x
+      set x_max $pin_x
+      set y_min $pin_y
+      set y_max $pin_y
+      foreach load [$net getITerms] {
+        if {$load eq $pin} continue
+        lassign [[$load getInst] getLocation] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+      }
+      foreach port [$net getBTerms] {
+        set port_box [$port getBBox]
+        set x_min [expr {min($x_min, [$port_box xMin])}]
+        set x_max [expr {max($x_max, [$port_box xMax])}]
+        set y_min [expr {min($y_min, [$port_box yMin])}]
+        set y_max [expr {max($y_max, [$port_box yMax])}]
+      }
+      if {($x_max - $x_min) + ($y_max - $y_min) <= $length_limit} continue
+      set name "tile_pin_buffer_${buffered}"
+      set buffer [odb::dbInst_create $block $pin_master $name]
+      set step [expr {$pin_y < $centre_y ? 2 * $dbu : -3 * $dbu}]
+      $buffer setLocation $pin_x [expr {$pin_y + $step}]
+      $buffer setPlacementStatus PLACED
+      set stub [odb::dbNet_create $block "${name}_net"]
+      $pin disconnect
+      $pin connect $stub
+      [$buffer findITerm A] connect $stub
+      [$buffer findITerm Y] connect $net
+      incr buffered
+    }
   }
-  puts "delayed the core clock of $delayed tiles by one $::env(PERM_TILE_CLOCK_DELAY)"
+  puts "buffered $buffered tile output nets longer than $::env(PERM_TILE_PIN_BUFFER_LENGTH) um at their pins"
 }
 
 # Read the constraints again
