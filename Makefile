@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/proofs.mk
 include flow/flat.mk
+include flow/reports.mk
 
 .PHONY: bench bench-widths unit model check-floorplan check-placement early signoff ci
 

@@ -93,6 +93,7 @@ Other targets:
 | `make ir-hold-reports` | shift- and func-mode IR drop at SS and FF, and the hold reports of both modes, in build/handoff/reports |
 | `make shift-ports` | the structural proof of the tile views' shift-mode false paths |
 | `make flat-timing` | both netlists flat with their SPEF, every mode and corner |
+| `make report-tile-nets`, `report-clock-insertion` | slew on every net at a tile output pin, and core_clk arrival by clock gate, mux or port and at each tile, at SS and FF, in build/reports (set REPORT_ODB and REPORT_DIR for another run) |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain descriptions in build/handoff |
