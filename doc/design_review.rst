@@ -6,7 +6,8 @@ concrete cases through it. Every fault below was shown with a failing case,
 and the specification and the interface guide carry the fix. Rows DR-1 to
 DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
-specification was written, and DR-25 by the four-state simulation.
+specification was written, DR-25 by the four-state simulation, and DR-26 to
+DR-28 in the top's layout runs 6 and 7.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -234,3 +235,34 @@ Bench runs are named as in the specification, section Names and figures.
        before the core side samples it. Release order is then free.
      - Four-state simulation (tests/sim/four_state.sh), both release orders,
        in func and shift mode
+   * - DR-26
+     - The spine's router and merge gates each serve registers along the
+       whole spine, and the tree builder balances each gated net on its own.
+       In run 7 the router's registers arrived at 768 ps at SS and the merge
+       stage's at 636 ps, so router-to-merge paths missed setup by 23 ps and
+       the port registers spread by 55 ps.
+     - serious
+     - One insertion target for every register group and every tile
+       (specification, section Clock structure). After the tree, the
+       builder's delay buffers are taken out and every group is padded to
+       the latest, ahead of its gate's clock pin, and the chains are trimmed
+       at global route.
+     - signoff clocks (port skew) and timing at the top, run 8
+   * - DR-27
+     - A tile output pin drives a long top net through the tile's own output
+       cell, which the top's repair cannot size. beat_out_data[82] ran 139 um
+       to three registers and read 0.3506 ns of slew at SS against 0.32 ns.
+     - minor
+     - Tile output nets over 60 um get a buffer beside the pin after the
+       tree, and the top's output ports get a slew limit in the flow
+     - signoff electrical at the top, and the tile-net report
+       (scripts/report_tile_nets.tcl), run 8
+   * - DR-28
+     - The tile's timing views were written at an ideal input slew. The top
+       drove u_tile7/ctl_launch at 420 ps, and the full-width launch path
+       read +51.7 ps in sign-off's view-based timing and -52.6 ps flat.
+     - serious
+     - The views carry setup and hold tables over the input slew and a
+       320 ps slew limit at every pin, so the top's repair sees the cost of
+       a slow edge at a tile input
+     - flat timing (scripts/flat_timing.tcl) against signoff timing, run 8

@@ -92,7 +92,14 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) cts
 
+# Trim the clock balance on a first global route, in place in 4_cts.odb
+TOP_TRIM_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/4_2_clock_trim.log
+$(TOP_TRIM_LOG): $(TOP_RESULTS)/4_1_cts.odb $(TOP_ROOT)/flow/top/clock_trim.tcl $(TOP_ROOT)/flow/top/clock_balance.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/clock_trim.tcl RUN_LOG_NAME_STEM=4_2_clock_trim
+	@grep -q "Clock balance: after padding" $@ || { rm -f $@; echo "clock trim did not finish"; exit 1; }
+
 top-route: top-cts
+	$(MAKE) --no-print-directory $(TOP_TRIM_LOG)
 	$(TOP_FLOW) route
 
 # Swap the cells of failing setup paths, and the drivers of slow edges, to

@@ -9,23 +9,6 @@
 set ::env(SLEW_MARGIN) 35
 set ::env(CAP_MARGIN) 35
 
-# Trim the clock balance on the routed estimate
-# The balance after the tree times the clock wires from placement alone. A
-# first global route here gives each group's arrival on the routed estimate,
-# and the chains are lengthened or shortened toward the tiles' mean before the
-# stage routes again.
-if {[info exists ::env(PERM_CLOCK_DELAY_CELL)] && $::env(PERM_CLOCK_DELAY_CELL) ne ""} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
-  set ::env(PERM_CLOCK_BALANCE_MODE) trim
-  source $::env(PERM_TOP_HOOKS)/clock_balance.tcl
-  unset ::env(PERM_CLOCK_BALANCE_MODE)
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  check_placement -verbose
-}
-
 # Limit the slew at the output ports
 # No library limit reaches a port. In run 7 the scan outputs ran up to 389 um
 # from their port buffers, placed beside the tiles, to the west edge, and read
