@@ -3,7 +3,11 @@
 TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TILE_WORK ?= $(TILE_ROOT)/build/perm_tile
 TILE_RESULTS ?= $(TILE_WORK)/results/asap7/perm_tile/base
-TILE_THREADS ?= 4
+# Thread counts are pinned, since the placer, the tree builder and the router
+# give other results at another count: 8 up to the clock tree, 10 for the
+# route and the ECO.
+TILE_THREADS ?= 8
+TILE_ROUTE_THREADS ?= 10
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
@@ -36,7 +40,7 @@ tile-cts: tile-place
 	$(TILE_FLOW) cts
 
 tile-route: tile-cts
-	$(TILE_FLOW) route
+	$(TILE_FLOW) route NUM_CORES=$(TILE_ROUTE_THREADS)
 
 # Repair the routed, filled tile by SLVT swaps, hold buffers moved off shared
 # input segments and buffered scan outputs, and hand the result to the
@@ -50,7 +54,7 @@ TILE_ECO_ENV = env PERM_ECO_RESULTS=$(TILE_RESULTS) PERM_ECO_SDC=$(TILE_ROOT)/fl
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 TILE_ECO = $(TILE_ECO_ENV) PERM_ECO_EDITS=$(TILE_RESULTS)/5_4_eco_edits.txt \
-  openroad -no_splash -threads $(TILE_THREADS) -exit
+  openroad -no_splash -threads $(TILE_ROUTE_THREADS) -exit
 $(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl $(TILE_ROOT)/flow/tile/eco_apply.tcl \
   $(TILE_ROOT)/flow/tile/eco_edits.tcl $(TILE_ROOT)/flow/constraints/perm_tile_func.sdc
 	$(TILE_ECO) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
@@ -61,7 +65,7 @@ $(TILE_ECO_LOG): $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_ROOT)/flow/tile/eco.tcl
 # Check the slews of the routed ECO, and swap the drivers of slow edges to SLVT
 TILE_SLEW_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_5_slew.log
 TILE_SLEW = $(TILE_ECO_ENV) PERM_ECO_INPUT=5_route PERM_ECO_STEPS=slew PERM_ECO_EDITS=$(TILE_RESULTS)/5_5_slew_edits.txt \
-  openroad -no_splash -threads $(TILE_THREADS) -exit
+  openroad -no_splash -threads $(TILE_ROUTE_THREADS) -exit
 $(TILE_SLEW_LOG): $(TILE_ECO_LOG)
 	$(TILE_SLEW) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
 	$(TILE_SLEW) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1

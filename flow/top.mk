@@ -1,7 +1,11 @@
 # Top level targets
 TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK     ?= $(TOP_ROOT)/build/perm_top
-TOP_THREADS  ?= 4
+# Thread counts are pinned, since the placer, the tree builder and the router
+# give other results at another count. Placement runs beside the tile's route
+# and takes 4; the clock tree and every later stage take 14.
+TOP_PLACE_THREADS ?= 4
+TOP_THREADS  ?= 14
 FLOW_HOME    ?= /opt/orfs/flow
 
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/perm_top/base
@@ -20,13 +24,27 @@ TILE_LIB_TYPICAL = $(TILE_ABSTRACT_DIR)/perm_tile_typical.lib
 # its asynchronous clear
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-TOP_FLOW = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+TOP_FLOW_BASE = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_THREADS) \
   SDC_FILE=$(TOP_SDC) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# Synthesis, floorplan and placement read the views of the tile's clock tree
+# stage (top-tile-cts, below), so that the top is placed while the tile is
+# routed. The clock tree and every later stage read the final views: the
+# tile's insertion in the early views is estimated, and a top balanced to
+# such views missed hold on the final ones. The abstract LEF of both must be
+# the same, since the placed database keeps the early one; the clock tree
+# rule compares them. The later stages are called by their do- targets,
+# because the flow's own targets depend on the Liberty files and would
+# place the top again when the final views are newer than the placement.
+TOP_PLACE_VIEWS ?= $(TOP_TILE_CTS_RESULTS)
+TOP_FLOW_PLACE = $(TOP_FLOW_BASE) NUM_CORES=$(TOP_PLACE_THREADS) \
+  TILE_LEF=$(TOP_PLACE_VIEWS)/perm_tile.lef TILE_LIB_SLOW=$(TOP_PLACE_VIEWS)/perm_tile_slow.lib \
+  TILE_LIB_FAST=$(TOP_PLACE_VIEWS)/perm_tile_fast.lib $(TOP_FLOW_ARGS)
+TOP_FLOW = $(TOP_FLOW_BASE) NUM_CORES=$(TOP_THREADS) \
   TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(TOP_FLOW_ARGS)
 
 .PHONY: top-tile-early top-synth top-floorplan top-bumps top-place top-report top-clean
@@ -67,13 +85,18 @@ $(TOP_TILE_CTS_RESULTS)/perm_tile.lef $(TOP_TILE_CTS_RESULTS)/perm_tile_slow.lib
 	done
 
 # Synthesis, floorplan and placement
-top-synth: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	$(TOP_FLOW) synth
+top-synth:
+ifeq ($(TOP_PLACE_VIEWS),$(TOP_TILE_CTS_RESULTS))
+	$(MAKE) --no-print-directory tile-cts
+	$(MAKE) --no-print-directory top-tile-cts
+endif
+	test -f $(TOP_PLACE_VIEWS)/perm_tile.lef
+	$(TOP_FLOW_PLACE) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@echo "top netlist: $(TOP_WORK)/synth.v"
 
 top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW_PLACE) floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 	@echo "top floorplan: $(TOP_WORK)/floorplan.odb"
 
@@ -83,14 +106,19 @@ top-bumps: top-floorplan
 	  --odb $(TOP_WORK)/floorplan.odb --out $(TOP_ROOT)/flow/top/power_sources.toml
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	$(TOP_FLOW_PLACE) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	@echo "top placement: $(TOP_WORK)/placed.odb"
 
 # Clock tree, routing and the final database
 .PHONY: top-cts top-route top-final
 top-cts: top-place
-	$(TOP_FLOW) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_1_cts.odb
+
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+	cmp $(TOP_PLACE_VIEWS)/perm_tile.lef $(TILE_LEF) || \
+	  { echo "the placed top holds another tile LEF than the final one: place it again"; exit 1; }
+	$(TOP_FLOW) do-cts
 
 # Trim the clock balance on a first global route, in place in 4_cts.odb
 TOP_TRIM_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/4_2_clock_trim.log
@@ -99,8 +127,10 @@ $(TOP_TRIM_LOG): $(TOP_RESULTS)/4_1_cts.odb $(TOP_ROOT)/flow/top/clock_trim.tcl 
 	@grep -q "Clock balance: after padding" $@ || { rm -f $@; echo "clock trim did not finish"; exit 1; }
 
 top-route: top-cts
-	$(MAKE) --no-print-directory $(TOP_TRIM_LOG)
-	$(TOP_FLOW) route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_3_fillcell.odb
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_TRIM_LOG)
+	$(TOP_FLOW) do-route
 
 # Swap the cells of failing setup paths, and the drivers of slow edges, to
 # SLVT on the routed, filled top, and hand the result to the finishing stages
@@ -128,7 +158,10 @@ top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_ECO_LOG)
 
 top-final: top-eco
-	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_ECO_LOG) $(TILE_RESULTS)/6_final.gds
+	$(TOP_FLOW) do-finish do-gds
 
 # Timing, congestion and a picture of the placed top
 top-report:
