@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Read-back record of one level"""
+
+import argparse
+import os
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("records", nargs="+", help="one record a session")
+    args = parser.parse_args()
+
+    # Read every session's record
+    # A session that crashed or timed out leaves no verdict, which fails.
+    sessions = []
+    for path in args.records:
+        name = os.path.basename(path).removesuffix(".txt").removeprefix("readback_").replace("_", " ")
+        lines = open(path).read().splitlines() if os.path.exists(path) else []
+        verdicts = [line.split()[1] for line in lines if line.startswith("verdict ")]
+        verdict = verdicts[-1] if verdicts else "FAIL"
+        if not verdicts:
+            lines.append(f"no verdict: the session ended early, see {path}.log")
+        sessions.append((name, verdict, lines))
+
+    # Sum up the timing sessions
+    rows = []
+    for name, verdict, lines in sessions:
+        text = "\n".join(lines)
+        setup = re.search(r"^setup: worst slack ([-0-9.]+)", text, re.MULTILINE)
+        hold = re.search(r"^hold: worst slack ([-0-9.]+)", text, re.MULTILINE)
+        unconstrained = re.search(r"There are (\d+) unconstrained endpoints", text)
+        if name == "views":
+            continue
+        rows.append((name, verdict, unconstrained.group(1) if unconstrained else "0",
+                     setup.group(1) if setup else "-", hold.group(1) if hold else "-"))
+
+    out = [f"{args.level} read-back", "",
+           "The abstract and the three timing views are read into OpenROAD and one instance is",
+           "linked. For each mode and corner, the netlist, that corner's SPEF and that mode's SDC",
+           "are read into OpenSTA with the PDK's cells. Any warning or error on a hand-off file",
+           "fails. Unconstrained endpoints are counted, not failed: in shift mode the ASAP7 clock",
+           "gate model drops its clock arc under the scan_en case (the gate's falling arc has a",
+           "condition), so the registers behind gates held open go unclocked in plain OpenSTA.", ""]
+    header = ("session", "verdict", "unconstrained", "setup WNS ps", "hold WNS ps")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    for row in [header] + rows:
+        out.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    out.append("")
+    for name, verdict, lines in sessions:
+        out.append(f"== {name}")
+        out += lines
+        out.append("")
+    failed = [name for name, verdict, _ in sessions if verdict != "PASS"]
+    out.append(f"verdict {'FAIL' if failed else 'PASS'}" + (f" ({', '.join(failed)})" if failed else ""))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"readback: {args.level}: {len(sessions) - len(failed)} of {len(sessions)} sessions pass, record in {args.out}")
+    for name in failed:
+        print(f"readback: FAIL {args.level} {name}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

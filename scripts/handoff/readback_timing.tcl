@@ -1,0 +1,80 @@
+# Read-back of the netlist, parasitics and constraints
+
+source [file dirname [info script]]/libraries.tcl
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set views $::env(HANDOFF_DIR)
+set session "$mode $corner"
+source [file dirname [info script]]/record.tcl
+
+# Read the corner's cells and the tile view
+set cells [read_corner_cells $corner]
+note "cells: [llength $cells] PDK libraries at $corner"
+if {$level eq "perm_top"} {
+  checked "liberty perm_tile_$corner.lib" [list read_liberty $views/perm_tile/perm_tile_$corner.lib]
+}
+
+# Link the netlist
+set netlist $views/$level/$level.v
+if {![checked "netlist $level.v" [list read_verilog $netlist]]
+    || ![checked "link $level" [list link_design $level]]} {
+  finish
+}
+note "instances: [llength [get_cells *]]"
+
+# Read the parasitics
+set spef $views/$level/${level}_$corner.spef
+checked "parasitics ${level}_$corner.spef" [list read_spef $spef]
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  note "unannotated drivers: $unannotated, partly annotated: $partial"
+} else {
+  incr faults
+  note "parasitics: FAIL, no annotation report"
+}
+
+# Read the constraints
+set sdc $views/$level/${level}_$mode.sdc
+if {![checked "constraints ${level}_$mode.sdc" [list read_sdc $sdc]]} {
+  finish
+}
+note "clocks: [lsort [lmap clock [all_clocks] { get_name $clock }]]"
+
+# Count what the constraints leave out
+sta::redirect_string_begin
+check_setup -verbose
+set unchecked [sta::redirect_string_end]
+set section ""
+set counts [dict create]
+foreach line [split $unchecked "\n"] {
+  if {[regexp {^Warning: (.*?)\.?$} $line -> section]} {
+    dict set counts $section 0
+  } elseif {$section ne "" && [string trim $line] ne ""} {
+    dict incr counts $section
+  }
+}
+if {[dict size $counts] == 0} {
+  note "check_setup: clean"
+}
+dict for {section count} $counts {
+  note "check_setup: $section ($count)"
+}
+
+# Time the level
+foreach {side delay} {setup max hold min} {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  if {abs($worst) > 1e20} {
+    incr faults
+    note "$side: FAIL, no path timed"
+    continue
+  }
+  note [format "%s: worst slack %.1f ps, total negative %.1f ps" $side $worst $total]
+}
+report_checks -path_delay min_max -group_path_count 3 > $::env(HANDOFF_RECORD).paths
+
+finish
