@@ -1,0 +1,139 @@
+# Port timing of a level, from its netlist or from its timing view
+
+source [file dirname [info script]]/libraries.tcl
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+set side $::env(HANDOFF_SIDE)
+set views $::env(HANDOFF_DIR)
+set out $::env(HANDOFF_OUT)
+set started [clock seconds]
+
+proc step {text} {
+  puts [format "ports %s %s %s %4ds  %s" $::level $::side $::corner [expr {[clock seconds] - $::started}] $text]
+}
+
+# Load the level as its netlist or as its view
+read_corner_cells $corner
+if {$side eq "netlist"} {
+  if {$level eq "perm_top"} {
+    read_liberty $views/perm_tile/perm_tile_$corner.lib
+  }
+  read_verilog $views/$level/$level.v
+  link_design $level
+  read_spef $views/$level/${level}_$corner.spef
+  set prefix ""
+} elseif {$side eq "view"} {
+  # Wrap one instance of the view, with a port for each of its pins
+  read_liberty $views/$level/${level}_$corner.lib
+  set cell [lindex [get_lib_cells ${level}_$corner/$level] 0]
+  set declarations {}
+  set connections {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_pwr_gnd]} continue
+    set name [get_name $port]
+    set direction [sta::liberty_port_direction $port]
+    if {$direction ni {input output}} continue
+    if {[$port is_bus]} {
+      set indices {}
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        regexp {\[(\d+)\]$} [get_name [$members next]] -> index
+        lappend indices $index
+      }
+      $members finish
+      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+    } else {
+      set range ""
+    }
+    lappend declarations "  $direction $range$name"
+    lappend connections ".$name\($name\)"
+  }
+  $ports finish
+  set wrapper $out/${level}_wrapper.v
+  set channel [open $wrapper w]
+  puts $channel "module ${level}_wrapper ("
+  puts $channel "[join $declarations ",\n"]"
+  puts $channel ");"
+  puts $channel "  $level u_view ([join $connections {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  link_design ${level}_wrapper
+} else {
+  error "HANDOFF_SIDE is $side, not netlist or view"
+}
+step "linked"
+
+# Set one environment on both sides
+# Every data port gets a zero delay on its clock, a BUFx2 driver and a 3 fF
+# load, and clocks enter ideal at the port, as the views were written.
+# The derates and uncertainties are those of the mode constraints.
+set clocks [dict get {
+  perm_tile {core_clk 1000 ring_clk 10000 shift_clk 10000}
+  perm_top {core_clk 1000 ring_clk 10000 scan_clk 2500}
+} $level]
+dict for {name period} $clocks {
+  create_clock -name $name -period $period [get_ports $name]
+}
+set_clock_groups -logically_exclusive -group {core_clk ring_clk} -group [lindex [dict keys $clocks] 2]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+set_load 3 [all_outputs]
+
+# Sort the data ports by clock
+# Resets, the test controls and the tile number carry no port budget of their
+# own, and the top's scan ports are timed on core_clk, as in func mode.
+set skip {core_clk ring_clk shift_clk scan_clk core_rst_n ring_rst_n test_mode scan_en tile_id}
+set inputs {}
+set outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set base [regsub {\[\d+\]$} $name {}]
+  if {$base in $skip} continue
+  set clock core_clk
+  if {[string match ring_* $base]} {
+    set clock ring_clk
+  } elseif {$level eq "perm_tile" && [string match scan_* $base]} {
+    set clock shift_clk
+  }
+  if {[get_property $port direction] eq "input"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $port
+    set_input_delay 0 -clock $clock $port
+    lappend inputs [list $name $clock]
+  } else {
+    set_output_delay 0 -clock $clock $port
+    lappend outputs [list $name $clock]
+  }
+}
+step "[llength $inputs] inputs and [llength $outputs] outputs constrained"
+
+# Take the worst slack through each port
+# A port's slack is the worst of every path that starts or ends there, so one
+# timing update serves all ports.
+proc slack {port delay} {
+  set value [get_property [get_ports $port] slack_$delay]
+  if {$value eq "" || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+set channel [open $out/${level}_${side}_$corner.tsv w]
+puts $channel "port\tclock\tdirection\tmax_slack\tmin_slack"
+foreach item $inputs {
+  lassign $item name clock
+  puts $channel "$name\t$clock\tinput\t[slack $name max]\t[slack $name min]"
+}
+foreach item $outputs {
+  lassign $item name clock
+  puts $channel "$name\t$clock\toutput\t[slack $name max]\t[slack $name min]"
+}
+close $channel
+step "slack of [expr {[llength $inputs] + [llength $outputs]}] ports written"
