@@ -12,6 +12,7 @@ include flow/checks.mk
 include flow/proofs.mk
 include flow/flat.mk
 include flow/reports.mk
+include flow/handoff.mk
 
 .PHONY: bench bench-widths unit model check-floorplan check-placement early signoff ci
 
@@ -119,14 +120,3 @@ ci:
 	failed=$$(ls $(CI_DIR)/*.fail 2>/dev/null | wc -l); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
-
-# Hand-off views of both levels
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
-.PHONY: handoff
-handoff:
-	mkdir -p $(HANDOFF_DIR)/perm_tile $(HANDOFF_DIR)/perm_top
-	cp $(addprefix $(TILE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc perm_tile.lef \
-	  perm_tile_slow.lib perm_tile_typical.lib perm_tile_fast.lib scan_chains.txt) $(HANDOFF_DIR)/perm_tile/
-	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc scan_chains.txt) $(HANDOFF_DIR)/perm_top/
-	cp flow/constraints/perm_top_func.sdc flow/constraints/perm_top_shift.sdc flow/constraints/perm_top_capture.sdc $(HANDOFF_DIR)/perm_top/
-	@echo "hand-off views: $(HANDOFF_DIR)"

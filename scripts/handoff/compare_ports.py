@@ -132,7 +132,7 @@ def main():
               "early netlist", "early view", "worst early diff", "over")
     rows = []
     worst_overall = None
-    for name, group in groups.items():
+    for name, group in sorted(groups.items(), key=lambda item: (item[1]["direction"], item[0])):
         cells = [name, group["clock"], str(group["ports"])]
         for side in (0, 1):
             worst = group["worst"][side]

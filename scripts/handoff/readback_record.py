@@ -33,18 +33,21 @@ def main():
         setup = re.search(r"^setup: worst slack ([-0-9.]+)", text, re.MULTILINE)
         hold = re.search(r"^hold: worst slack ([-0-9.]+)", text, re.MULTILINE)
         unconstrained = re.search(r"There are (\d+) unconstrained endpoints", text)
-        if name == "views":
+        if name in ("views", "gds"):
             continue
         rows.append((name, verdict, unconstrained.group(1) if unconstrained else "0",
                      setup.group(1) if setup else "-", hold.group(1) if hold else "-"))
 
     out = [f"{args.level} read-back", "",
            "The abstract and the three timing views are read into OpenROAD and one instance is",
-           "linked. For each mode and corner, the netlist, that corner's SPEF and that mode's SDC",
+           "linked, and the layout is read into KLayout and held to the abstract's outline.",
+           "For each mode and corner, the netlist, that corner's SPEF and that mode's SDC",
            "are read into OpenSTA with the PDK's cells. Any warning or error on a hand-off file",
-           "fails. Unconstrained endpoints are counted, not failed: in shift mode the ASAP7 clock",
-           "gate model drops its clock arc under the scan_en case (the gate's falling arc has a",
-           "condition), so the registers behind gates held open go unclocked in plain OpenSTA.", ""]
+           "fails. Unconstrained endpoints are counted, not failed. The ASAP7 clock gate gives its",
+           "falling clock arc a condition, and where a case holds the gate's enable (the clock",
+           "controllers in func mode, scan_en in shift mode) plain OpenSTA passes no clock edge and",
+           "the registers behind the gate go unclocked. The mended sessions read the gates without",
+           "that condition, as the flat timing does.", ""]
     header = ("session", "verdict", "unconstrained", "setup WNS ps", "hold WNS ps")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:

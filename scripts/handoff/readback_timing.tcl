@@ -5,12 +5,15 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_DIR)
-set session "$mode $corner"
+set mend [expr {[info exists ::env(HANDOFF_MEND)] && $::env(HANDOFF_MEND)}]
+set session "$mode $corner[expr {$mend ? { mended} : {}}]"
 source [file dirname [info script]]/record.tcl
 
 # Read the corner's cells and the tile view
-set cells [read_corner_cells $corner]
-note "cells: [llength $cells] PDK libraries at $corner"
+# A mended session reads the clock gates as flat timing does, to show what
+# the constraints cover once the gate model passes the clock.
+set cells [read_corner_cells $corner $mend $::env(HANDOFF_RECORD).liberty]
+note "cells: [llength $cells] PDK libraries at $corner[expr {$mend ? {, clock gates mended} : {}}]"
 if {$level eq "perm_top"} {
   checked "liberty perm_tile_$corner.lib" [list read_liberty $views/perm_tile/perm_tile_$corner.lib]
 }

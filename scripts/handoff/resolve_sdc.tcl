@@ -36,7 +36,7 @@ close $channel
 file delete $written
 set channel [open $out/${level}_$mode.sdc w]
 puts $channel "# $level constraints, $mode mode"
-puts $channel "# Written from [file tail $source_sdc] on [file tail $::env(HANDOFF_ODB)], with the port"
+puts $channel "# Written from [file tail $source_sdc] on $::env(HANDOFF_DATABASE), with the port"
 puts $channel "# budgets referred to the register nearest the mean clock arrival at SS."
 puts -nonewline $channel $text
 close $channel

@@ -186,6 +186,7 @@ def describe_clock(name, clocks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--source", help="the database that --odb copies, for the description")
     parser.add_argument("--level", required=True)
     parser.add_argument("--flow-chains", required=True, help="scan_chains.txt of the level's flow")
     parser.add_argument("--shift-sdc", required=True, help="the level's hand-off shift constraints")
@@ -256,7 +257,7 @@ def main():
     lines = [f"{args.level} scan chains", ""]
     flops = sum(len(chain["flops"]) for chain in chains.values())
     latches = sum(len(chain["latches"]) for chain in chains.values())
-    lines += [f"Traced from {args.odb}, and equal to the scan stitch's own list.",
+    lines += [f"Traced from {args.source or args.odb}, and equal to the scan stitch's own list.",
               f"{len(chains)} chains, {flops} scan flops, {latches} lockup latches.",
               "A scan flop takes SI while scan_en is high and passes the bit on from QN, inverted.",
               "A lockup latch (DLLx1) is open while its clock is low and holds the bit for half a shift",
@@ -338,8 +339,9 @@ def procedure(level, clocks, longest):
         "2. Wait at least 4 more ring_clk cycles, so that both clock controllers stop their clocks.",
         f"3. Shift with scan_clk at {scan_clk:g} ns in multiples of four pulses. The first pulse after",
         "   test_mode rises clocks shift group 0, the next group 1, then 2 and 3, and again from 0.",
-        f"   These are the {len(groups)} shift phases ({', '.join(groups)}). Drive each chain's scan_in and",
-        "   strobe its scan_out against its own group's shift clock, at the budgets above.",
+        f"   These are the {len(groups)} shift phases, {', '.join(groups)}.",
+        "   Drive each chain's scan_in and strobe its scan_out against its own group's shift",
+        "   clock, at the budgets above.",
         f"   A full load is {longest} cycles of each shift clock, {4 * longest} scan_clk pulses",
         f"   ({4 * longest * scan_clk / 1000:g} us).",
         "4. Stop scan_clk and lower scan_en. Each clock controller synchronizes the fall through",
