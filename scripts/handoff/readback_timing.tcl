@@ -51,20 +51,12 @@ note "clocks: [lsort [lmap clock [all_clocks] { get_name $clock }]]"
 sta::redirect_string_begin
 check_setup -verbose
 set unchecked [sta::redirect_string_end]
-set section ""
-set counts [dict create]
-foreach line [split $unchecked "\n"] {
-  if {[regexp {^Warning: (.*?)\.?$} $line -> section]} {
-    dict set counts $section 0
-  } elseif {$section ne "" && [string trim $line] ne ""} {
-    dict incr counts $section
-  }
-}
-if {[dict size $counts] == 0} {
+set warnings [regexp -all -line -inline {^Warning: .*$} $unchecked]
+if {![llength $warnings]} {
   note "check_setup: clean"
 }
-dict for {section count} $counts {
-  note "check_setup: $section ($count)"
+foreach line $warnings {
+  note "check_setup: [regsub {^Warning: } $line {}]"
 }
 
 # Time the level

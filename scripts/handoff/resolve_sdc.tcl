@@ -18,7 +18,7 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Read the mode's constraints after the tree
 # The port budgets then take their reference pin from the mean arrival, and
-# write_sdc keeps that pin, so the hand-off file needs no helper.
+# write_sdc keeps that pin, so the hand-off file does not source sdc.tcl.
 set ::clock_tree_built 1
 read_sdc $source_sdc
 foreach clock [all_clocks] {
