@@ -126,6 +126,12 @@ $(TOP_TRIM_LOG): $(TOP_RESULTS)/4_1_cts.odb $(TOP_ROOT)/flow/top/clock_trim.tcl 
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/clock_trim.tcl RUN_LOG_NAME_STEM=4_2_clock_trim
 	@grep -q "Clock balance: after padding" $@ || { rm -f $@; echo "clock trim did not finish"; exit 1; }
 
+# Global route alone, to judge a run before its detailed route
+.PHONY: top-grt
+top-grt: top-cts
+	$(MAKE) --no-print-directory $(TOP_TRIM_LOG)
+	$(TOP_FLOW) do-5_1_grt
+
 top-route: top-cts
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_3_fillcell.odb
 
