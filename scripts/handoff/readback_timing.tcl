@@ -30,11 +30,29 @@ note "instances: [llength [get_cells *]]"
 set spef $views/$level/${level}_$corner.spef
 checked "parasitics ${level}_$corner.spef" [list read_spef $spef]
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  note "unannotated drivers: $unannotated, partly annotated: $partial"
+if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+      -> unannotated names partial]} {
+  # Count only drivers with a load
+  # The clock tree's dummy loads leave their outputs open, and an open output
+  # has no wire to extract.
+  set loaded {}
+  foreach name [split [string trim $names] "\n"] {
+    set pin [sta::find_pin [string trim $name]]
+    if {$pin eq "NULL"} {
+      set pin [sta::find_port [string trim $name]]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded [string trim $name]
+    }
+  }
+  note "unannotated drivers: $unannotated, [llength $loaded] of them with a load, partly annotated: $partial"
+  if {[llength $loaded] || $partial} {
+    incr faults
+    note "parasitics: FAIL, the SPEF leaves out loaded nets of the netlist ([join [lrange $loaded 0 4] {, }])"
+  }
 } else {
   incr faults
   note "parasitics: FAIL, no annotation report"
