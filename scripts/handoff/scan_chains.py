@@ -198,7 +198,10 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     print(f"scan: {args.level} read from {args.odb}", flush=True)
-    flow = read_flow_chains(args.flow_chains)
+    try:
+        flow = read_flow_chains(args.flow_chains)
+    except ValueError as error:
+        sys.exit(f"scan: FAIL {error}")
     clocks, budgets = read_shift_sdc(args.shift_sdc)
 
     # Take each tile chain from the tile's own description
