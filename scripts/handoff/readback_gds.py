@@ -32,7 +32,7 @@ with open(globals()["lef"]) as handle:
 tops = [cell.name for cell in layout.top_cells()] if not faults else []
 if tops != [level]:
     faults += 1
-    note(f"top cells: FAIL, {', '.join(tops) or 'none'}, not {level} alone")
+    note(f"top cells: FAIL, {len(tops)} ({', '.join(tops[:5]) or 'none'}), not {level} alone")
 elif size is None:
     faults += 1
     note(f"abstract {level}.lef: FAIL, no SIZE for {level}")
