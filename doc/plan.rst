@@ -625,13 +625,14 @@ one mean, a spine register and a tile register see the same clock, so the
 tile budgets below and the top's port budgets, which count from the spine's
 mean, refer to the same edge.
 
-The top is synthesized, floorplanned and placed against the tile's views from
-its clock tree stage, so that it can be placed while the tile is routed. Its
-clock tree and every later stage read the tile's final views, because the
-early views estimate the tile's insertion from unrouted wires, and a tree
-balanced to them would miss the target on the routed tile. The tile's
-abstract LEF must be the same in both, which the flow checks before the top's
-clock tree.
+The top's clock tree and every later stage read the tile's final views,
+because views from an earlier tile stage estimate the tile's insertion from
+unrouted wires, and a tree balanced to them would miss the target on the
+routed tile. A trial can place the top on the views of the tile's clock tree
+stage while the tile is routed. The abstract LEF of that stage has
+obstructions 11 nm narrower at each side than the routed tile's, so a top for
+sign-off is placed on the final views, and the flow compares the placed LEF
+with the final one before the top's clock tree.
 
 Inside a tile the clock passes a clock mux (``perm_clock_mux``, the controlled
 core_clk or the tile's shift_clk, selected by scan_en), then the root clock

@@ -1,10 +1,8 @@
 # Top level targets
 TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK     ?= $(TOP_ROOT)/build/perm_top
-# Thread counts are pinned, since the placer, the tree builder and the router
-# give other results at another count. Placement runs beside the tile's route
-# and takes 4; the clock tree and every later stage take 14.
-TOP_PLACE_THREADS ?= 4
+# The thread count is pinned, since the placer, the tree builder and the
+# router give other results at another count.
 TOP_THREADS  ?= 14
 FLOW_HOME    ?= /opt/orfs/flow
 
@@ -30,17 +28,18 @@ TOP_FLOW_BASE = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME)
   SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# Synthesis, floorplan and placement read the views of the tile's clock tree
-# stage (top-tile-cts, below), so that the top is placed while the tile is
-# routed. The clock tree and every later stage read the final views: the
-# tile's insertion in the early views is estimated, and a top balanced to
-# such views missed hold on the final ones. The abstract LEF of both must be
-# the same, since the placed database keeps the early one; the clock tree
-# rule compares them. The later stages are called by their do- targets,
-# because the flow's own targets depend on the Liberty files and would
-# place the top again when the final views are newer than the placement.
-TOP_PLACE_VIEWS ?= $(TOP_TILE_CTS_RESULTS)
-TOP_FLOW_PLACE = $(TOP_FLOW_BASE) NUM_CORES=$(TOP_PLACE_THREADS) \
+# Synthesis, floorplan and placement can read earlier tile views for a trial
+# (TOP_PLACE_VIEWS, for example the clock tree stage's views of top-tile-cts).
+# The clock tree and every later stage read the final views, because the
+# insertion in the early views is estimated. The placed database keeps the
+# LEF that it was placed with, so the clock tree rule compares it with the
+# final one. The early LEF's obstructions end 11 nm short of the routed
+# tile's, so a top for sign-off is placed on the final views. The later
+# stages are called by their do- targets, because the flow's own targets
+# depend on the Liberty files and would place the top again when the final
+# views are newer than the placement.
+TOP_PLACE_VIEWS ?= $(TILE_ABSTRACT_DIR)
+TOP_FLOW_PLACE = $(TOP_FLOW_BASE) NUM_CORES=$(TOP_THREADS) \
   TILE_LEF=$(TOP_PLACE_VIEWS)/perm_tile.lef TILE_LIB_SLOW=$(TOP_PLACE_VIEWS)/perm_tile_slow.lib \
   TILE_LIB_FAST=$(TOP_PLACE_VIEWS)/perm_tile_fast.lib $(TOP_FLOW_ARGS)
 TOP_FLOW = $(TOP_FLOW_BASE) NUM_CORES=$(TOP_THREADS) \
@@ -85,7 +84,7 @@ $(TOP_TILE_CTS_RESULTS)/perm_tile.lef $(TOP_TILE_CTS_RESULTS)/perm_tile_slow.lib
 	done
 
 # Synthesis, floorplan and placement
-top-synth:
+top-synth: $(if $(filter $(TILE_ABSTRACT_DIR),$(TOP_PLACE_VIEWS)),$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
 ifeq ($(TOP_PLACE_VIEWS),$(TOP_TILE_CTS_RESULTS))
 	$(MAKE) --no-print-directory tile-cts
 	$(MAKE) --no-print-directory top-tile-cts
