@@ -56,7 +56,8 @@ if not faults:
         note(f"placed cells: FAIL, empty: {', '.join(empty[:10])}")
     else:
         placed = {layout.cell(instance.cell_index).name for instance in layout.top_cell().each_inst()}
-        blocks = sorted(name for name in placed if not name.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")))
+        blocks = sorted(name for name in placed
+                        if not name.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")) and not name.startswith("VIA_"))
         note(f"placed cells: {len(placed)} kinds, none empty" + (f", blocks {', '.join(blocks)}" if blocks else ""))
 
 note(f"verdict {'FAIL' if faults else 'PASS'}")
