@@ -261,7 +261,7 @@ def main():
     flops = sum(len(chain["flops"]) for chain in chains.values())
     latches = sum(len(chain["latches"]) for chain in chains.values())
     lines += [f"Traced from {args.source or args.odb}, and equal to the scan stitch's own list.",
-              f"{len(chains)} chains, {flops} scan flops, {latches} lockup latches.",
+              f"{len(chains)} chains, {flops} scan flops, {latches} lockup latch{'es' if latches != 1 else ''}.",
               "A scan flop takes SI while scan_en is high and passes the bit on from QN, inverted.",
               "A lockup latch (DLLx1) is open while its clock is low and holds the bit for half a shift",
               "period where a chain passes from the core clock tree into the ring clock tree.", ""]
