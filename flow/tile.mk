@@ -72,9 +72,23 @@ $(TILE_SLEW_LOG): $(TILE_ECO_LOG)
 	mv $@.tmp $@
 	grep "^ECO" $@
 
+# Mend the last few ps of setup and hold on the routed tile, which the full
+# route of the ECO had moved: SLVT swaps, a delayed capture clock, and a
+# buffer or slower thresholds on short hold paths. A netlist edit routes the
+# whole tile again.
+TILE_TIMING_LOG = $(TILE_WORK)/logs/asap7/perm_tile/base/5_6_timing.log
+TILE_TIMING = $(TILE_ECO_ENV) PERM_ECO_INPUT=5_route PERM_ECO_STEPS='swap clock hold' PERM_ECO_EDITS=$(TILE_RESULTS)/5_6_timing_edits.txt \
+  openroad -no_splash -threads $(TILE_ROUTE_THREADS) -exit
+$(TILE_TIMING_LOG): $(TILE_SLEW_LOG)
+	$(TILE_TIMING) $(TILE_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
+	$(TILE_TIMING) $(TILE_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
+	mv $@.tmp $@
+	grep "^ECO" $@
+
 tile-eco: tile-route
 	$(MAKE) --no-print-directory $(TILE_ECO_LOG)
 	$(MAKE) --no-print-directory $(TILE_SLEW_LOG)
+	$(MAKE) --no-print-directory $(TILE_TIMING_LOG)
 
 tile-final: tile-eco
 	$(TILE_FLOW) finish

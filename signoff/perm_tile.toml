@@ -52,9 +52,9 @@ reason = "held for the whole handshake; the core side loads it only on the synch
 
 [[crossing]]
 scheme = "other"
-from = ["ring_write_data[30]_reg"]
+from = ["ring_write_data[2]_reg"]
 to = ["scan_out"]
-reason = "the last flop of scan chain 0 is on the ring tree; scan_out is read only in shift mode, where every flop runs on shift_clk"
+reason = "the last flop of scan chain 0 is a write-data register of the ring tree, whose name follows placement; scan_out is read only in shift mode, where every flop runs on shift_clk"
 
 # Port budgets, derived from the top's in the specification (Partitions and floorplan)
 [[timing.port]]

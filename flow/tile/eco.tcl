@@ -351,6 +351,106 @@ if {"slew" in $steps} {
   report_check_types -max_slew -violators
 }
 
+# Repair the last hold misses on the routed tile
+# The full route of the ECO left one input path 5.5 ps short of hold at FF in
+# shift mode, with its hold buffers already at RVT. A BUFx2 at RVT ahead of
+# the register's data pin adds about 10 ps at FF and 20 ps at SS, so it goes
+# in where the pin has 40 ps of setup slack. The rest takes slower twins of
+# the path's cells (SLVT to LVT, LVT to RVT), which keep footprint and pins.
+# This session times func mode, where that path read 3 ps better than in
+# shift mode, hence the 4 ps margin.
+if {"hold" in $steps} {
+  set hold_margin 4
+  set setup_guard 15
+  proc output_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # Buffer the data pins
+  set buffered 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend ends [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+  }
+  foreach pin_name $ends {
+    if {![regexp {^(.*)/(D|SI)$} $pin_name -> inst_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup eq ""} {
+      set setup 1e9
+    }
+    if {$setup < 40} {
+      puts [format "ECO: %s keeps its data pin for setup (%.1f ps)" $pin_name $setup]
+      continue
+    }
+    set net [[eco_pin $pin_name] getNet]
+    set box [$inst getBBox]
+    set edit [list branch "eco_hold_$buffered" BUFx2_ASAP7_75t_R [$net getName] [$box xMin] [$box yMin] [list $pin_name]]
+    eco_apply_edit $edit
+    lappend edits $edit
+    puts [format "ECO: buffer ahead of %s for hold, %.1f ps of setup" $pin_name $setup]
+    incr buffered
+  }
+  puts "ECO: $buffered data pins buffered for hold"
+
+  # Slow the cells of the paths still short
+  set slowed 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+    puts [format "ECO hold round %d: %d endpoints within %d ps, worst %s ps" $round [llength $paths] $hold_margin \
+      [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set names {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          lappend names [get_full_name $cell]
+        }
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match ICG* $master] || [string match DLL* $master]} continue
+      if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] == 0 &&
+          [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] == 0} continue
+      set twin_master [$db findMaster $twin]
+      if {$twin_master eq "NULL"} continue
+      set setup [output_setup_slack $inst]
+      if {$setup < $setup_guard} {
+        puts [format "ECO: %s keeps its threshold for setup (%.1f ps)" $name $setup]
+        continue
+      }
+      $inst swapMaster $twin_master
+      lappend edits [list swap $name $twin]
+      puts "ECO: $name to $twin for hold"
+      incr changed
+    }
+    incr slowed $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "ECO: $slowed cells slowed for hold"
+}
+
 # Report what is left
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
