@@ -97,7 +97,9 @@ tile-final: tile-eco
 # takes another corner's clock-to-output. Each corner is also written at four
 # input slews and joined into setup and hold tables over the slew, because a
 # view timed at an ideal input slew read 104 ps kinder than flat timing on a
-# tile input that the top drove at 420 ps.
+# tile input that the top drove at 420 ps. A second session at each corner
+# and slew measures the derate inside the tile on each input, which the
+# timing model leaves out, and the merge adds it to the setup and hold tables.
 TILE_VIEW_SLEWS ?= 0 80 200 400
 TILE_VIEW = env PERM_VIEW_RESULTS=$(TILE_RESULTS) PERM_VIEW_SDC=$(TILE_ROOT)/flow/constraints/perm_tile_flow.sdc \
   PERM_VIEW_PARASITICS=$(TILE_ROOT)/flow/tile/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
@@ -118,9 +120,18 @@ tile-views:
 	  done; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
+	pids=; for corner in slow typical fast; do \
+	  for slew in $(TILE_VIEW_SLEWS); do \
+	    PERM_VIEW_DERATES=1 PERM_VIEW_CORNER=$$corner PERM_VIEW_SLEW=$$slew PERM_VIEW_OUT=$(TILE_WORK)/views/$${corner}_$$slew \
+	      $(TILE_VIEW) > $(TILE_WORK)/logs/derates_$${corner}_$$slew.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	for corner in slow typical fast; do \
 	  tail -n 1 $(TILE_WORK)/logs/views_$${corner}_0.log; \
+	  tail -n 1 $(TILE_WORK)/logs/derates_$${corner}_0.log; \
 	  python3 $(TILE_ROOT)/flow/tile/merge_views.py --max-transition 320 --out $(TILE_RESULTS)/perm_tile_$$corner.lib \
+	    $(foreach slew,$(TILE_VIEW_SLEWS),--derate $(slew)=$(TILE_WORK)/views/$${corner}_$(slew)/perm_tile_$${corner}_ocv.txt) \
 	    $(foreach slew,$(TILE_VIEW_SLEWS),$(slew)=$(TILE_WORK)/views/$${corner}_$(slew)/perm_tile_$$corner.lib) || exit 1; \
 	done
 	cp $(TILE_WORK)/views/slow_0/perm_tile.lef $(TILE_RESULTS)/perm_tile.lef

@@ -9,6 +9,8 @@ CONSTRAINT = re.compile(r'^(\s*)(rise|fall)_constraint\(scalar\) \{\s*$')
 VALUES = re.compile(r'^(\s*)values\("([-0-9.eE+]+)"\);\s*$')
 TEMPLATE = "constraint_slew"
 NUMBER = re.compile(r'-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?')
+PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
+TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;')
 
 
 def alike(first, second):
@@ -24,8 +26,26 @@ def read(path):
         return handle.read().splitlines()
 
 
-def merge(slews, texts, max_transition):
+def read_derates(path):
+    """Setup and hold derate of each input in ps, from write_views.tcl"""
+    derates = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"merge_views: {path} line {number} is not 'pin setup hold'")
+            derates[fields[0]] = (float(fields[1]), float(fields[2]))
+    return derates
+
+
+def merge(slews, texts, max_transition, derates=None):
     base = texts[0]
+    pin = None
+    timing_type = None
+    derated = set()
+    unmeasured = set()
     for slew, text in zip(slews[1:], texts[1:]):
         if len(text) != len(base):
             sys.exit(f"merge_views: the view at {slew} ps has {len(text)} lines, the first {len(base)}")
@@ -43,6 +63,14 @@ def merge(slews, texts, max_transition):
                 if not found:
                     sys.exit(f"merge_views: line {line + 2} holds no scalar value in the view at {slew} ps")
                 values.append(found.group(2))
+            if derates is not None and timing_type in ("setup_rising", "hold_rising"):
+                side = 0 if timing_type == "setup_rising" else 1
+                for index, table in enumerate(derates):
+                    if pin in table:
+                        values[index] = f"{float(values[index]) + table[pin][side]:.5f}"
+                        derated.add(pin)
+                    else:
+                        unmeasured.add(pin)
             indent = head.group(1)
             index = ", ".join(f"{slew:.5f}" for slew in slews)
             merged.append(f"{indent}{head.group(2)}_constraint({TEMPLATE}) {{")
@@ -56,6 +84,13 @@ def merge(slews, texts, max_transition):
                 sys.exit(f"merge_views: line {line + 1} differs in the view at {slew} ps outside a constraint:\n"
                          f"  {base[line].strip()}\n  {text[line].strip()}")
         merged.append(base[line])
+        found = PIN.match(base[line])
+        if found:
+            pin = found.group(1)
+            timing_type = None
+        found = TIMING_TYPE.match(base[line])
+        if found:
+            timing_type = found.group(1)
         if base[line].strip().startswith("nom_voltage"):
             merged.append(f"  default_max_transition : {max_transition:g};")
             merged.append(f"  lu_table_template({TEMPLATE}) {{")
@@ -65,6 +100,13 @@ def merge(slews, texts, max_transition):
         line += 1
     if tables == 0:
         sys.exit("merge_views: no setup or hold value found")
+    if derates is not None:
+        if not derated:
+            sys.exit("merge_views: no setup or hold table took a derate")
+        if unmeasured:
+            names = ", ".join(sorted(unmeasured)[:5])
+            print(f"merge_views: {len(unmeasured)} inputs with setup or hold tables have no measured derate "
+                  f"and keep their values ({names})")
     return merged, tables
 
 
@@ -73,6 +115,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--max-transition", type=float, required=True,
                         help="slew limit at the tile's pins in ps, as at the cells' pins")
+    parser.add_argument("--derate", action="append", default=None,
+                        help="SLEW=PATH of write_views.tcl's derate measurement, once for each slew")
     parser.add_argument("views", nargs="+", help="SLEW=PATH, one for each input slew in ps")
     args = parser.parse_args()
     pairs = []
@@ -84,7 +128,13 @@ def main():
         sys.exit("merge_views: give views at two slews or more")
     slews = [slew for slew, _ in pairs]
     texts = [read(path) for _, path in pairs]
-    merged, tables = merge(slews, texts, args.max_transition)
+    derates = None
+    if args.derate is not None:
+        files = dict((float(item.partition("=")[0]), item.partition("=")[2]) for item in args.derate)
+        if sorted(files) != slews:
+            sys.exit("merge_views: give a derate measurement for each slew of the views")
+        derates = [read_derates(files[slew]) for slew in slews]
+    merged, tables = merge(slews, texts, args.max_transition, derates)
     with open(args.out, "w") as handle:
         handle.write("\n".join(merged) + "\n")
     print(f"merge_views: {tables} setup and hold tables over {len(slews)} input slews in {args.out}")

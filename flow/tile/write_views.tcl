@@ -28,6 +28,21 @@ read_db $results/$stage.odb
 set ::env(PERM_TIMING_VIEW) 1
 set ::clock_tree_built 1
 source $::env(PERM_VIEW_PARASITICS)
+set measure [expr {[info exists ::env(PERM_VIEW_DERATES)] && $::env(PERM_VIEW_DERATES)}]
+if {$measure} {
+  # Launch the inputs from the ideal clock
+  # The budgets count from a register's clock pin, whose derated path would
+  # enter the measurement below but is not part of the view.
+  rename source source_file
+  proc source {args} {
+    uplevel 1 [list source_file {*}$args]
+    if {[string match */signoff/sdc.tcl [lindex $args end]]} {
+      proc ::at_mean_arrival {clock} {
+        return [list -clock $clock]
+      }
+    }
+  }
+}
 read_sdc $::env(PERM_VIEW_SDC)
 if {$stage eq "6_final"} {
   read_spef $results/6_final.spef
@@ -50,8 +65,45 @@ set views $results
 if {[info exists ::env(PERM_VIEW_OUT)]} {
   set views $::env(PERM_VIEW_OUT)
 }
-write_timing_model -library_name perm_tile_$corner $views/perm_tile_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/perm_tile.lef
+if {!$measure} {
+  write_timing_model -library_name perm_tile_$corner $views/perm_tile_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/perm_tile.lef
+  }
+  puts "Tile view written for the $corner corner"
+  exit
 }
-puts "Tile view written for the $corner corner"
+
+# Measure the derate inside the tile at each input
+# write_timing_model sets the SDC's derates aside, and the top derates no
+# check arc of a macro, so the view's setup and hold values leave out the
+# derate on the tile's own insertion and input paths, 28 to 39 ps at SS on
+# the lane inputs. The change in each input's worst slack when the derates
+# are taken off goes into all of its setup or hold tables (merge_views.py).
+proc worst_slacks {property} {
+  set worst [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port $property]
+    if {$slack ne "" && $slack ne "INF"} {
+      dict set worst [get_full_name $port] $slack
+    }
+  }
+  return $worst
+}
+set setup_derated [worst_slacks slack_max]
+set hold_derated [worst_slacks slack_min]
+unset_timing_derate
+set setup_plain [worst_slacks slack_max]
+set hold_plain [worst_slacks slack_min]
+set deltas [open $views/perm_tile_${corner}_ocv.txt w]
+puts $deltas "# pin setup_ps hold_ps"
+dict for {name slack} $setup_derated {
+  set setup [expr {[dict get $setup_plain $name] - $slack}]
+  set hold 0.0
+  if {[dict exists $hold_derated $name] && [dict exists $hold_plain $name]} {
+    set hold [expr {[dict get $hold_plain $name] - [dict get $hold_derated $name]}]
+  }
+  puts $deltas [format "%s %.3f %.3f" $name $setup $hold]
+}
+close $deltas
+puts "Tile derates measured for the $corner corner"
