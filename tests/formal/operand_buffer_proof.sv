@@ -13,7 +13,7 @@ module operand_buffer_proof
   input  logic [GROUP_INDEX-1:0]     compare_tag_in,
   input  logic                       bank_valid_next_in,
   input  logic [TILE_SWITCHES-1:0]   input_settings_in,
-  input  logic [7:0]                 busy_in,
+  input  logic [5:0]                 busy_in,
   input  logic                       colour_done_in,
   input  logic [COLOUR_BITS-1:0]     colour_in,
   input  logic                       solver_busy_in,
@@ -52,11 +52,11 @@ module operand_buffer_proof
   );
 
   // Register the control inputs on core_clk
-  // Each of them is a flop output in the block, so it changes only just after a rising edge and
-  // never between the latch of a clock gate and the edge. Data, indices, tags and settings reach
+  // Each of them is a flop output or a port sampled on core_clk, so it changes only just after a
+  // rising edge and never between the latch of a clock gate and the edge. Data, indices, tags and settings reach
   // only flop inputs and stay free at every step.
   logic               op_valid;
-  logic [7:0]         busy;
+  logic [5:0]         busy;
   logic               colour_done;
   logic               solver_busy;
   logic               solver_done;
@@ -135,6 +135,8 @@ module operand_buffer_proof
   );
 
   // Tile 0 clocks and reset in func mode
+  // scan_en and test_mode are static and low in func mode (Test modes), and the ring side of the
+  // tile reaches none of these units.
   logic free_clk;
   logic tile_clk;
   logic root_enable;
