@@ -13,6 +13,7 @@ include flow/proofs.mk
 include flow/flat.mk
 include flow/reports.mk
 include flow/handoff.mk
+include flow/formal.mk
 
 .PHONY: bench bench-widths unit model check-floorplan check-placement early signoff ci
 
