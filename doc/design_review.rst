@@ -6,8 +6,9 @@ concrete cases through it. Every fault below was shown with a failing case,
 and the specification and the interface guide carry the fix. Rows DR-1 to
 DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
-specification was written, DR-25 by the four-state simulation, and DR-26 to
-DR-28 in the top's layout runs 6 and 7.
+specification was written, DR-25 by the four-state simulation, DR-26 to
+DR-28 in the top's layout runs 6 and 7, and DR-29 in the hand-off read-back
+of the rebuilt tile.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -266,3 +267,14 @@ Bench runs are named as in the specification, section Names and figures.
        320 ps slew limit at every pin, so the top's repair sees the cost of
        a slow edge at a tile input
      - flat timing (scripts/flat_timing.tcl) against signoff timing, run 8
+   * - DR-29
+     - The timing model leaves the SDC's derates out, and the top derates no
+       check arc of a macro. A tile input's setup and hold values therefore
+       leave out the 5% derate on the tile's own 370 ps of insertion and on
+       its input paths, 24 to 39 ps kinder than the netlist at SS.
+     - serious
+     - A second view session at each corner and slew measures each input's
+       slack with and without the derates, launched from the ideal clock,
+       and the difference is added to that input's setup and hold tables
+     - the hand-off port comparison (scripts/handoff) and flat timing, tile
+       run 5 and top run 8

@@ -283,6 +283,28 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations (1 h 22 min at 14 threads)
      - 51,858 um2 design area at route
      - perm_top_route_4.rst, perm_top_signoff_4.txt
+   * - tile 5, rebuilt at pinned threads
+     - a365487
+     - 2
+     - detailed route, ECO, slew step, full sign-off
+     - -1.8 (sign-off, SS)
+     - -1.8 (sign-off, one endpoint)
+     - -5.5 (sign-off, shift, FF)
+     - 0
+     - 0 after 7 iterations (50 min at 10 threads); ECO route 0 after 7
+     - not read
+     - perm_tile_route_2.rst
+   * - tile 5, timing step
+     - ee42e2f (views 5db7503)
+     - 2
+     - timing step, full route, GDS, views, full sign-off (SIGNOFF PASS)
+     - +3.4 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 3,164.2
+     - perm_tile_route_2.rst, perm_tile_signoff_3.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
