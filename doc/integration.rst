@@ -47,9 +47,31 @@ insertion delay, so that their launching and capturing registers see the same
 edge as the block's port registers. The port registers lie within 50 ps of
 the mean arrival at every corner.
 
-The insertion delay from the core_clk pin to the port registers will be stated
-here from the routed tile and the top's clock tree, at the slow and fast
-corners.
+The insertion delay of core_clk on the routed top (run 8, with the sign-off
+extraction, midway between early and late) is given below. The tiles' port
+registers are reached at their core_clk pin arrival plus the insertion of
+the tile's timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - The top's own port registers
+     - 662.3 ps
+     - 384.1 ps
+   * - The spine's 27 register groups, means
+     - 639.6 to 680.2 ps
+     - 363.4 to 394.9 ps
+   * - The tiles' registers
+     - 667.3 to 727.0 ps
+     - 383.2 to 430.9 ps
+
+In this run the tiles' registers spread by 60 ps at SS, and those of u_tile4
+arrive 65 ps after the top's port registers, so the slices at group 4 see the
+latest edge. The insertion of ring_clk and of the shift clocks was not
+measured.
 
 Resets
 ------

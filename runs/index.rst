@@ -305,6 +305,28 @@ violations. A record of each run that decided something is beside this table.
      - 0
      - 3,164.2
      - perm_tile_route_2.rst, perm_tile_signoff_3.txt
+   * - top 8, trial on the tile's clock-tree views
+     - 867e09e
+     - 2
+     - global route (4 threads), then left
+     - +1.7 at global route (flow)
+     - not read
+     - +6.5 at global route (flow)
+     - 0
+     - not run
+     - not read
+     - perm_top_route_5.rst
+   * - top 8
+     - 6419101 (flow), e72915f (sign-off)
+     - 2
+     - detailed route, ECO (SLVT swaps), GDS, full sign-off
+     - -3.0 (sign-off, SS, 12 endpoints); +24.2 at global route (flow)
+     - -20.5 over 12 endpoints (sign-off)
+     - -42.9 (sign-off, FF, lane inputs)
+     - 0
+     - 0 after 8 iterations (1 h 20 min at 14 threads)
+     - 51,977 um2 design area at route
+     - perm_top_route_5.rst, perm_top_signoff_5.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -12,13 +12,14 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not signed off**. The tile is: its full sign-off run gave
-SIGNOFF PASS with 26 checks passed (5ad5a5e). The top (run 7, sign-off at
-73426d0) ended SIGNOFF FAIL with 25 checks passed. Its static drop and
-clock-pin slew, which failed in run 6, pass; the command failed them again
-only for their pending rows, which are now taken out. Open are setup
--23.0 ps on 10 endpoints, one slew pin at 0.3506 ns, and two port registers
-whose clock arrives 54.9 ps from the mean against 50 ps. Every miss stands in
+The design is **not signed off**. The tile is: rebuilt from a clean build
+folder as tile run 5, it gave SIGNOFF PASS with 27 checks passed (sign-off at
+b57525c, setup +3.4 ps, hold +3.7 ps). The top's run 8 (flow files of
+6419101, sign-off at e72915f) fixed run 7's setup miss between the router
+and the merge stage, its slew pin and its gap between flat and view-based
+timing, and its port-register skew now passes. It is open on hold at the
+lane inputs into the tiles (-42.9 ps at FF) and on 3.0 ps of setup. Every
+miss stands in
 signoff/pending with its figure (see [What is open](#what-is-open)).
 
 ## Targets and results
@@ -28,40 +29,42 @@ Sign-off figures are the sign-off command's own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block size | about 186,000 cells | 186,305 at synthesis (tile 20,993 x 8, spine 18,361); 215,983 cells with signal pins after layout (eight final tiles, the top after its tree) | bffc869, runs/perm_tile_synthesis.rst; fa90a90 |
-| Setup, tile, sign-off, every mode and corner | 0 ps | +1.7 ps (fa90a90 before ECO 2: -21.5 ps) | 5ad5a5e, runs/perm_tile_eco_2.rst |
-| Hold, tile, sign-off, every mode and corner | 0 ps | +2.5 ps (fa90a90: -6.6 ps at FF) | 5ad5a5e |
-| Tile routing, LVS, DRC | clean | routing pass, LVS pass, DRC pass (36 of 72 windows drawn) | 5ad5a5e |
-| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.40%, VSS 0.45% | 5ad5a5e |
-| Tile power, test=peak, TT | recorded | 10.8 mW | 5ad5a5e |
-| Setup, top, sign-off, SS | 0 ps | -23.0 ps, 10 of 10,307 endpoints (u_beat.address[0] to beat_in_data[22]), func and capture; run 6: -13.4 ps, 4 endpoints (op_valid into the tiles, which now pass) | 73426d0, runs/perm_top_signoff_4.txt |
-| Hold, top, sign-off, every mode | 0 ps | +5.5 ps (run 6: +7.9 ps) | 73426d0 |
-| Slew and clock-pin slew, top | 0.32 ns; 60 ps at TT on clock pins | 1 pin over at SS (0.3506 ns, a net driven by u_tile2); clock pins pass; run 6: 9 pins (0.3561 ns) and 2 clock pins (61.4 ps) | 73426d0 |
-| Port registers' clock arrival, top | within 50 ps of the mean | 54.9 ps on 2 of 7 (u_spine_router.u_loop.assigned[46]_reg at 721.3 ps, mean 666.4 ps); run 6 passed | 73426d0 |
-| Static IR drop, top | at most 1.8% (its share) | VDD 1.05%, VSS 1.15%; run 6: VSS 2.53% (one row) | 73426d0, runs/perm_top_route_4.rst |
-| Top routing, LVS, DRC | clean | routing, LVS and DRC pass | 73426d0 |
-| Top power, test=peak, TT | recorded | 94.7 mW for the block (tiles 8 x 10.8 mW) | 73426d0 |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (1 h 22 min at 14 threads); GDS written | 73426d0, runs/perm_top_route_4.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | 5ad5a5e, runs/perm_tile_signoff_2.txt |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; ir failed on its stale pending row only, clocks on the port-register skew; slack and electrical open | 73426d0, runs/perm_top_signoff_4.txt |
-| Partitioned latency | at most 5 cycles | 5 | bench, 73426d0 |
-| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 73426d0 |
-| Partitioned interval per group | 1 cycle | 1 | bench, 73426d0 |
-| Full-width interval | 16 / W = 8 cycles | 8 | bench, 73426d0 |
-| Mutants, tile | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | 5ad5a5e |
-| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, 29 of 30) | 73426d0 |
-| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | ffe6290 |
-| SLVT share | at most 28% of cells | tile 15.73%, top 10.11%, block 14.90% (scripts/checks/slvt_share.py on both final databases) | 73426d0 |
-| Tile utilization | 52% | outline at 52%; 56.2% of the core after layout | 5ad5a5e, check_floorplan.py |
+| Block size | about 186,000 cells | 186,305 at synthesis (tile 20,993 x 8, spine 18,361); tile run 5 synthesized 21,012 | bffc869, runs/perm_tile_synthesis.rst; b57525c |
+| Setup, tile, sign-off, every mode and corner | 0 ps | +3.4 ps (before the timing step -1.8 ps) | b57525c, runs/perm_tile_route_2.rst |
+| Hold, tile, sign-off, every mode and corner | 0 ps | +3.7 ps (before the timing step -5.5 ps, shift FF) | b57525c |
+| Tile routing, LVS, DRC | clean | routing, LVS and DRC pass | b57525c |
+| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | ir passes | b57525c |
+| Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | b57525c, runs/perm_tile_signoff_3.txt |
+| Setup, top, sign-off, SS | 0 ps | -3.0 ps, 12 of 10,307 endpoints (u_tile7/ctl_index_valid to read_select[120]); run 7: -23.0 ps | e72915f, runs/perm_top_route_5.rst |
+| Hold, top, sign-off, every mode | 0 ps | -42.9 ps at FF, 732 endpoints, lane inputs into the tiles (op_valid[4] into u_tile4); run 7: +5.5 ps on views without the tile's derate | e72915f |
+| Slew, top | 0.32 ns | pass, worst pin 0.275 ns; run 7: 1 pin at 0.3506 ns | e72915f |
+| Port registers' clock arrival, top | within 50 ps of the mean | pass; run 7: 54.9 ps | e72915f |
+| Static IR drop, top | at most 1.8% (its share) | ir passes | e72915f |
+| Top routing, LVS | clean | routing and LVS pass | e72915f |
+| Top DRC | clean | pass (148 of 740 windows drawn) | e72915f |
+| Top power, test=peak, TT | recorded | 97.1 mW for the block (run 7: 94.7 mW) | e72915f, runs/signoff.csv |
+| Top detailed route and GDS | 0 violations | 0 after 8 iterations (1 h 20 min at 14 threads); GDS written | 6419101, runs/perm_top_route_5.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; clocks and electrical failed only on their pending rows, which are taken out; slack open | e72915f, runs/perm_top_signoff_5.txt |
+| Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
+| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
+| Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
+| Full-width interval | 16 / W = 8 cycles | 8 | bench, b57525c |
+| Mutants, tile | 85% of 30, 70% of 20 control | pass | b57525c |
+| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, proved equal by make formal-mutants) | e72915f |
+| Mutant survivors | killed or proved | 5 of 6 proved equal to the RTL (make formal-mutants); request_seen in the crossing differs, within the interface's delivery bound | b57525c |
+| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | e72915f |
+| Tile utilization | 52% | outline at 52%; 56.9% of the core after layout | e72915f, make own-floorplan |
+| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, e72915f |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| Shift edge share | at most 30% of flops | 25.9% (final top, check_floorplan.py) | 73426d0 |
-| Idle power | at most 15% of peak | 2.84 mW, 3.0% of the 94.7 mW peak | 73426d0 |
-| Shift-mode IR drop | within the shares | tile 0.047%, top 1.054% (run 6: 2.324%), at 24.7 mW | 73426d0 |
-| Clock-path slew | the SDC's limit | no SDC limits clock slew; the check says it does not apply | 619ead4 |
-| Flat timing across levels | 0 ps | setup -52.6 ps (tile to tile through the spine, func SS); hold -10.9 ps (func FF), -39.8 ps (shift FF, at the top's ports); run 6: +3.8 and -51.7 ps | 73426d0, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile 2 of 2 chains and top 20 of 20 intact | 619ead4, make scan-shift-final |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, Icarus, 233569c); capture pulses pass (RTL, final tile and top netlists) | 619ead4 |
+| SLVT share | at most 28% of cells | tile 15.69%, top 9.62%, block 14.77% (make own-slvt) | e72915f |
+| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | e72915f |
+| Idle power | at most 15% of peak | 2.84 mW, 3.0% of the 94.7 mW peak on run 7; not run on run 8 | 73426d0 |
+| Shift-mode IR drop | within the shares | tile 0.047%, top 1.054% on run 7; not run on run 8 | 73426d0 |
+| Flat timing across levels | 0 ps | setup -7.1 ps (func SS, the same path as sign-off's); hold -44.8 ps (func FF), -26.3 ps (shift FF); run 7: setup -52.6 ps | e72915f, make flat-timing |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b57525c, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | b57525c, e72915f |
 
 ## Using this repository
 
@@ -84,9 +87,9 @@ Other targets:
 | `make bench-widths` | the testbench at SLICE_WIDTH = 4 and 8, on copies |
 | `make unit` | unit tests of the solver, router, tile and spine |
 | `make model` | the reference model's tests |
-| `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile |
-| `make tile-abstract` | the tile's LEF and its slow, typical and fast Liberty, one corner a session |
-| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the top flow, in build/perm_top; the ECO swaps cells of failing paths and slow edges to SLVT |
+| `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile; the ECO has three sessions on the routed tile (edits with a full route, slew swaps, last setup and hold) |
+| `make tile-abstract` | the finished tile and its views: LEF, and Liberty at slow, typical and fast, one corner and input slew a session, with the derate inside the tile added to each input's setup and hold tables |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; the ECO swaps cells of failing paths and slow edges to SLVT |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
@@ -96,7 +99,15 @@ Other targets:
 | `make report-tile-nets`, `report-clock-insertion` | slew on every net at a tile output pin, and core_clk arrival by clock gate, mux or port and at each tile, at SS and FF, in build/reports (set REPORT_ODB and REPORT_DIR for another run) |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain descriptions in build/handoff |
+
+Thread counts are pinned in flow/tile.mk and flow/top.mk (tile 8 to the
+clock tree and 10 for route and ECO, top 14), because the placer, the tree
+builder and the router give other results at another count. The routed
+databases land in build/perm_tile/results/asap7/perm_tile/base/6_final.odb
+(`make tile-abstract`) and build/perm_top/results/asap7/perm_top/base/6_final.odb
+(`make top-final`).
+| `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
+| `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
 The own simulations are in tests/sim: `four_state.sh` (no control output
 unknown after reset, Icarus), `capture_pulses.sh` (two core and one ring pulse
@@ -136,85 +147,74 @@ Closing note for this stop. Figures name the commit whose files made the run.
 Closed:
 
 - RTL freeze, declared above at c547882, with coverage in CI.
-- The tile is signed off. ECO 2 (found on the extracted wires, routed again in
-  full from its kept placement, then a slew step) gave SIGNOFF PASS with 26
-  checks passed at 5ad5a5e: setup +1.7 ps, hold +2.5 ps, scan outputs
-  buffered (runs/perm_tile_eco_2.rst, runs/perm_tile_signoff_2.txt).
-- Top run 7 (flow files and ECO of 73426d0, the tile of 5ad5a5e) routed with
-  0 violations and ended SIGNOFF FAIL with 25 checks passed at 73426d0
-  (runs/perm_top_route_4.rst, runs/perm_top_signoff_4.txt). Against run 6
-  it fixed the static drop (VSS 2.53% to 1.15%, VDD 1.05%; the grid now
-  reaches the spine's last rails), the clock-pin slew (far registers get a
-  copy of their leaf buffer), the lane-input setup into the tiles (one
-  buffer ahead of each tile's core_clk pin) and eight of the nine slew pins
-  (a 35% margin for the slew repair at global route). DRC, LVS, routing,
-  levels, mutants, gatesim, equiv, power and IR pass. The full run failed the
-  drop and clock-slew items a second time for their pending rows, which
-  nothing failed under any more; the rows are taken out, and `signoff run
-  --only ir,clocks,slack,electrical` after that (0856dbd) passes ir and
-  leaves clocks, slack and electrical open under their pending rows
-  (runs/perm_top_signoff_4_pending.txt).
-- Idle power on run 7: 2.84 mW, 3.0% of the 94.7 mW peak (73426d0).
-- Own checks on run 7 (73426d0): shift-mode IR tile 0.047%, top 1.054%
-  (7.38 mV, was 2.324%), together 1.100% against 2.4%; SLVT share tile
-  15.73%, top 10.11%, block 14.90%; floorplan 25 of 25; clock-path slew does
-  not apply (no SDC limits it); four-state pass. All pass.
-- `bash .ci/run` on a clean clone of 0856dbd (later commits change only
-  documents, run records and pending rows): 12 passed, 0 failed, in about
-  18 minutes.
+- The tile is signed off. Tile run 5 rebuilt it from a clean build folder at
+  pinned thread counts, and a timing step after the ECO's full route (a
+  delayed capture clock on head_match_reg and a hold buffer ahead of
+  op_ready_reg) gave SIGNOFF PASS with 27 checks passed at b57525c: setup
+  +3.4 ps, hold +3.7 ps (runs/perm_tile_route_2.rst,
+  runs/perm_tile_signoff_3.txt). The chain-tail crossing entry now names this
+  placement's register.
+- Top run 8 (flow files of 6419101, sign-off at e72915f,
+  runs/perm_top_route_5.rst, runs/perm_top_signoff_5.txt) fixed run 7's
+  three sign-off misses. The router-to-merge setup miss (-23.0 ps) and the
+  port-register skew (54.9 ps, now within 50 ps) are gone, because every
+  register group and every tile is padded to one insertion target after the
+  tree and trimmed at global route; the spine's 27 groups now have their
+  means within 41 ps at SS. The slew pin is gone, because tile output nets
+  over 60 um are buffered at the pin; sign-off's worst pin reads 0.275 ns.
+  The gap between flat and view-based timing is closed to 4.1 ps of setup and
+  1.9 ps of hold at FF, because the tile views carry tables over the input
+  slew and the derate inside the tile (DR-28, DR-29).
+- On run 8: routing, LVS, DRC, IR, power, gatesim, equiv, bench, coverage,
+  mutants, crossings, clocks and electrical pass in sign-off (clocks and
+  electrical failed only on their stale pending rows, now removed); the scan shift through every
+  chain of both final netlists, the capture-pulse check on the RTL and both
+  final netlists, SLVT share and the floorplan check pass.
+- `bash .ci/run` on a clean clone of e72915f (later commits change only
+  documents, run records and pending rows): 12 passed, 0 failed.
+- Mutant survivors: make formal-mutants proves five of the six survivors
+  equal to the original RTL (the operand buffer's three, the compare gate
+  and the claimed map), and each proof fails on a mutant that the bench
+  kills.
 
 Open:
 
-- Top, in signoff/pending (73426d0):
-  - setup -23.0 ps at SS in func and capture on 10 of 10,307 endpoints,
-    from the router's beat registers (u_beat.address) into the merge stage's
-    beat_in_data registers. The launch clock passes nine of the tree
-    builder's delay buffers and arrives at 709 ps, the capture clock two and
-    555 ps. The ECO swapped 126 cells to SLVT and left -23.9 ps on its own
-    view; it swaps no scan flops;
-  - one pin over the 0.32 ns slew limit at SS (0.3506 ns), on beat_out_data[82],
-    which u_tile2's output pin drives over 139 um to three registers, so no
-    top cell drives it;
-  - port-register clock arrival 54.9 ps from the mean at SS (at most 50 ps),
-    u_spine_router.u_loop.assigned[46]_reg at 721.3 ps against the mean
-    666.4 ps, 2 of 7 port registers; run 6 passed this item, and the clock
-    path has not been traced.
-- A next top run can delay the merge stage's gated tree after the tree is
-  built (in run 6 its registers' outputs into the tiles kept 52 ps or more of
-  setup), which would serve the setup misses and the flat hold into tile 6's
-  beat registers, and buffer long nets at tile output pins before the route.
-- Flat timing (own script, sign-off's SPEF, 73426d0): setup -52.6 ps at SS
-  on paths from one tile through the spine into another (u_tile3's
-  ctl_fw_match_reg into u_tile7's operand buffer), which sign-off's
-  view-based timing does not count among its misses; the difference is taken
-  to come from the clock paths inside the two tiles, under OCV with no common
-  path, which the views do not carry, and was not traced further. Hold
-  -10.9 ps at FF in func from the lane inputs into the tiles' operand
-  buffers, -39.8 ps at FF in shift at the top's ports (whose budgets count
-  from a mean clock arrival that takes in the tiles' registers when timed
-  flat), and -1.6 ps across the boundary in shift. Run 6 (619ead4) read setup
-  +3.8 ps and hold -51.7 ps.
-- Own checks on run 7 not finished when this note was written: the W = 8
-  mutant check, the final scan shift and the IR and hold reports. The
-  capture-pulse check passed on the RTL and the final tile netlist and was
-  stopped on the final top netlist after its first (func) run, 0 of 1,064
-  probes wrong; on run 6 it passed on all three (on run 6 all passed except the top's IR
-  reports, over 1.8% at the VSS rail that run 7 fixed).
-- Mutant survivors: tile 27 of 30 and 18 of 20 (5ad5a5e), top 29 of 30
-  (73426d0). No port-level test was added, because simulation of each
-  survivor at W = 2 and W = 8, and a lockstep comparison of op_ready,
-  res_valid, res_data, ring_out and scan_out against the real RTL in all 12
-  runs, found no difference that the specification forbids: the
-  launch-space term at W = 2 (caught at W = 8 by tests/sim/mutant_tests.sh),
-  entry_valid[1] in launch_valid (unreachable in full-width mode),
-  launch_head inverted (only reloads the same head data), the compare gate's
-  enable (power only), request_seen in the crossing (one core cycle earlier,
-  inside the bound that the interface gives), and bit 15 of the solver's
-  claimed map at the top. These are reasons from reading and simulation, not
-  proofs.
-- The bench already has the 12 runs that the sign-off design check allows, so
-  a new directed test has to go into an existing run.
-- Shift-mode timing in plain OpenSTA sees few spine registers, because under
-  the shift SDC's scan_en case the ASAP7 clock gates pass no edge. Sign-off
-  times them, and the flat-timing script reads mended copies of the gate
-  models.
+- Top, in signoff/pending (e72915f):
+  - hold on the lane inputs into the tiles, -42.9 ps at FF (op_valid[4]
+    into u_tile4, 732 endpoints), -24.2 ps at SS. Adding the tile's own
+    derate to the views raised each input's hold value by 24 to 30 ps, and
+    the top's tree and global route were built on views without it. The
+    lane inputs carry a 450 ps setup and a 0 ps hold budget at the same
+    port, and u_tile4's registers arrive 65 ps after the top's port
+    registers at SS, so the hold repair of the top cannot pad these paths
+    without costing setup. The next run builds the tree on the final views
+    and must either bring the tiles within the target on the routed wires or
+    give the lane inputs a hold budget in the specification;
+  - setup -3.0 ps at SS on 12 endpoints (u_tile7/ctl_index_valid into
+    u_spine_router.read_select[120]_reg).
+- Flat timing (make flat-timing, e72915f): setup -7.1 ps at SS and hold
+  -44.8 ps at FF in func, -26.3 ps at FF in shift, all on the same lane
+  input paths as sign-off. The view gives each output's earliest
+  clock-to-output the latest delay, 9 to 21 ps kinder than the netlist, and
+  this is not corrected in the views.
+- The top of run 8 was not built by one uninterrupted make: its tree and
+  global route read the tile views before the tile's timing step and derate,
+  and the ECO and finish were made with the tree's database marked old. A
+  clean `make signoff` has not been run this session, and the make
+  dependencies now rebuild the top's tree when the tile views change.
+- Tile-net report (make report-tile-nets): seven nets behind pin or port
+  buffers read above 90% of the 0.32 ns slew limit in the report (scan_out
+  ports up to 0.832 ns over 386 um, ring_data nets between neighbouring
+  tiles up to 0.400 ns over 164 um), which sign-off's slew check does not
+  list. The difference was not traced.
+- Hand-off (make handoff): the tile's views, netlist, SPEF, SDC and scan
+  description are read back without error; the port comparison fails on the
+  earliest clock-to-output of the outputs (up to 20.7 ps at SS) and on
+  op_index[109] (up to 15.6 ps), against a 10 ps tolerance. The top's
+  hand-off views, the IR and hold reports and the idle and shift-mode power
+  checks were not run on run 8. doc/release_notes.rst is not written,
+  because the top is not signed off.
+- request_seen in the configuration crossing, a control mutant of the tile,
+  survives and differs from the RTL: it loads a frame one core cycle
+  earlier, which the interface allows. It stays a known weakness.
+- The idle-power and shift-mode IR figures in the table are run 7's.
