@@ -1,5 +1,5 @@
 Top run 8: one insertion target for the spine and the tiles, tile pins buffered, views with the tile's derate
-===========================================================================================================
+=============================================================================================================
 
 Run 7 of the top (73426d0) ended SIGNOFF FAIL on setup (-23.0 ps, router
 beat registers into the merge stage), on one slew pin (0.3506 ns on
