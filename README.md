@@ -207,13 +207,17 @@ Open:
   ports up to 0.832 ns over 386 um, ring_data nets between neighbouring
   tiles up to 0.400 ns over 164 um), which sign-off's slew check does not
   list. The difference was not traced.
-- Hand-off (make handoff): the tile's views, netlist, SPEF, SDC and scan
-  description are read back without error; the port comparison fails on the
-  earliest clock-to-output of the outputs (up to 20.7 ps at SS) and on
-  op_index[109] (up to 15.6 ps), against a 10 ps tolerance. The top's
-  hand-off views, the IR and hold reports and the idle and shift-mode power
-  checks were not run on run 8. doc/release_notes.rst is not written,
-  because the top is not signed off.
+- Hand-off (make handoff, run 8 and tile run 5): both levels' GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each
+  mode and the scan chain descriptions are written and read back in
+  OpenROAD and OpenSTA without error. The port comparison against each
+  level's netlist fails its 10 ps tolerance. The tile's inputs agree within
+  1 ps except op_index[109] (up to 15.6 ps), and its outputs' earliest
+  clock-to-output is up to 20.7 ps kinder at SS. The top's Liberty is 16 to
+  40 ps kinder than its netlist at the inputs, because the top's views do
+  not yet carry the derate that the tile's now do. The IR and hold reports
+  and the idle and shift-mode power checks were not run on run 8.
+  doc/release_notes.rst is not written, because the top is not signed off.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
