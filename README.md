@@ -19,8 +19,8 @@ b57525c, setup +3.4 ps, hold +3.7 ps). The top's run 8 (flow files of
 and the merge stage, its slew pin and its gap between flat and view-based
 timing, and its port-register skew now passes. It is open on hold at the
 lane inputs into the tiles (-42.9 ps at FF) and on 3.0 ps of setup. Every
-miss stands in
-signoff/pending with its figure (see [What is open](#what-is-open)).
+miss stands in signoff/pending with its figure (see
+[What is open](#what-is-open)).
 
 ## Targets and results
 
