@@ -60,8 +60,8 @@ Sign-off figures are the sign-off command's own.
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
 | SLVT share | at most 28% of cells | tile 15.69%, top 9.62%, block 14.77% (make own-slvt) | e72915f |
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | e72915f |
-| Idle power | at most 15% of peak | 2.84 mW, 3.0% of the 94.7 mW peak on run 7; not run on run 8 | 73426d0 |
-| Shift-mode IR drop | within the shares | tile 0.047%, top 1.054% on run 7; not run on run 8 | 73426d0 |
+| Idle power | at most 15% of peak | 3.02 mW, 3.1% of the 97.1 mW peak (run 7: 3.0%) | e72915f, make own-idle-power |
+| Shift-mode IR drop | within the shares | tile 0.049%, top 0.317% at 24.8 mW (run 7: top 1.054%) | e72915f, make own-shift-ir |
 | Flat timing across levels | 0 ps | setup -7.1 ps (func SS, the same path as sign-off's); hold -44.8 ps (func FF), -26.3 ps (shift FF); run 7: setup -52.6 ps | e72915f, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b57525c, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | b57525c, e72915f |
@@ -169,7 +169,8 @@ Closed:
   mutants, crossings, clocks and electrical pass in sign-off (clocks and
   electrical failed only on their stale pending rows, now removed); the scan shift through every
   chain of both final netlists, the capture-pulse check on the RTL and both
-  final netlists, SLVT share and the floorplan check pass.
+  final netlists, SLVT share, the floorplan check, idle power (3.1% of peak)
+  and the shift-mode drop (top 0.317%) pass.
 - `bash .ci/run` on a clean clone of e72915f (later commits change only
   documents, run records and pending rows): 12 passed, 0 failed.
 - Mutant survivors: make formal-mutants proves five of the six survivors
@@ -216,9 +217,10 @@ Open:
   clock-to-output is up to 20.7 ps kinder at SS. The top's Liberty is 16 to
   40 ps kinder than its netlist at the inputs, because the top's views do
   not yet carry the derate that the tile's now do. The IR and hold reports
-  and the idle and shift-mode power checks were not run on run 8.
-  doc/release_notes.rst is not written, because the top is not signed off.
+  (make ir-hold-reports) were started on run 8 and had finished the func SS
+  drop of both levels (tile 0.464%, top 0.804%) when this note was written.
+  doc/release_notes.rst is not written, and no `signoff run --release` was
+  made, because the top is not signed off.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
-- The idle-power and shift-mode IR figures in the table are run 7's.
