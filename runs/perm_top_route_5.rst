@@ -326,8 +326,17 @@ Own checks on run 8
      - fail, see above
    * - make formal-mutants
      - five of six survivors proved equal; request_seen differs
-   * - idle power, shift-mode IR, IR and hold reports, hand-off of the top
-     - not run on run 8
+   * - make own-idle-power
+     - pass, idle 3.02 mW, 3.1% of the 97.08 mW peak
+   * - make own-shift-ir
+     - pass, tile 0.049%, top 0.317% (run 7: 1.054%) at 24.8 mW
+   * - make handoff
+     - every view read back without error; the port comparison fails its
+       10 ps tolerance at both levels (the top's views carry no derate yet,
+       16 to 40 ps kinder at the inputs)
+   * - make ir-hold-reports
+     - started; func SS drop tile 0.464%, top 0.804% when this record was
+       written
 
 Next run
 --------
