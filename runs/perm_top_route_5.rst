@@ -335,8 +335,9 @@ Own checks on run 8
        10 ps tolerance at both levels (the top's views carry no derate yet,
        16 to 40 ps kinder at the inputs)
    * - make ir-hold-reports
-     - started; func SS drop tile 0.464%, top 0.804% when this record was
-       written
+     - func drop tile 0.464% (SS) and 0.500% (FF), top 0.804% (SS) and
+       0.827% (FF); tile shift drop 0.055% at SS; the rest had not finished
+       when this record was written
 
 Next run
 --------

@@ -217,8 +217,10 @@ Open:
   clock-to-output is up to 20.7 ps kinder at SS. The top's Liberty is 16 to
   40 ps kinder than its netlist at the inputs, because the top's views do
   not yet carry the derate that the tile's now do. The IR and hold reports
-  (make ir-hold-reports) were started on run 8 and had finished the func SS
-  drop of both levels (tile 0.464%, top 0.804%) when this note was written.
+  (make ir-hold-reports) were started on run 8 and had given, when this note
+  was written, the func drop at 1.25 times peak of the tile (SS 0.464%, FF
+  0.500%) and the top (SS 0.804%, FF 0.827%) and the tile's shift drop at SS
+  (0.055%); the top's shift drop and the tile's at FF had not finished.
   doc/release_notes.rst is not written, and no `signoff run --release` was
   made, because the top is not signed off.
 - request_seen in the configuration crossing, a control mutant of the tile,
