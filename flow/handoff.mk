@@ -171,7 +171,8 @@ $(HANDOFF_DIR)/perm_tile/perm_tile_%.lib: $(HANDOFF_TILE_VIEWS)/perm_tile_%.lib 
 
 # Top views, one corner and input slew a session
 # Each corner is joined into setup and hold tables over the input slew, as the
-# tile's views are.
+# tile's views are. A second session at each slew measures the derate of
+# every input, which the join adds to its setup and hold tables.
 define handoff_top_view
 $(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1).lib: $(HANDOFF_WORK)/perm_top/perm_top.odb \
   $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib \
@@ -181,15 +182,31 @@ $(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1).lib: $(HANDOFF_WORK)/perm
 	  HANDOFF_ODB=$(HANDOFF_WORK)/perm_top/perm_top.odb HANDOFF_SPEF=$(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
 	  HANDOFF_SOURCE_SDC=$(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_views.tcl 2>&1 | tee $$(@D)/views.log | grep '^handoff'
+
+$(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1)_ocv.txt: $(HANDOFF_WORK)/perm_top/perm_top.odb \
+  $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib \
+  $(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc $(HANDOFF_SCRIPTS)/top_views.tcl
+	mkdir -p $$(@D)
+	set -o pipefail; $(HANDOFF_ENV) HANDOFF_DERATES=1 HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(2) HANDOFF_OUT=$$(@D) \
+	  HANDOFF_ODB=$(HANDOFF_WORK)/perm_top/perm_top.odb HANDOFF_SPEF=$(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
+	  HANDOFF_SOURCE_SDC=$(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_views.tcl 2>&1 | tee $$(@D)/derates.log | grep '^handoff'
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach slew,$(HANDOFF_TOP_SLEWS), \
   $(eval $(call handoff_top_view,$(corner),$(slew)))))
 
+# Join each corner's slews with the derates
+# The join fails on an input without a measured derate. merge_views.py would
+# only warn and keep that input's plain values, which are kinder than the
+# netlist.
 define handoff_top_lib
-$(HANDOFF_DIR)/perm_top/perm_top_$(1).lib: $(foreach slew,$(HANDOFF_TOP_SLEWS),$(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1).lib) \
-  $(HANDOFF_SCRIPTS)/supply_pins.py
-	python3 $(HANDOFF_ROOT)/flow/tile/merge_views.py --max-transition 320 --out $$@.tmp \
-	  $(foreach slew,$(HANDOFF_TOP_SLEWS),$(slew)=$(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1).lib)
+$(HANDOFF_DIR)/perm_top/perm_top_$(1).lib: $(foreach slew,$(HANDOFF_TOP_SLEWS),$(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1).lib \
+  $(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1)_ocv.txt) $(HANDOFF_ROOT)/flow/tile/merge_views.py $(HANDOFF_SCRIPTS)/supply_pins.py
+	set -o pipefail; python3 $(HANDOFF_ROOT)/flow/tile/merge_views.py --max-transition 320 --out $$@.tmp \
+	  $(foreach slew,$(HANDOFF_TOP_SLEWS),--derate $(slew)=$(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1)_ocv.txt) \
+	  $(foreach slew,$(HANDOFF_TOP_SLEWS),$(slew)=$(HANDOFF_WORK)/perm_top/views/$(1)_$(slew)/perm_top_$(1).lib) \
+	  | tee $(HANDOFF_WORK)/perm_top/views/merge_$(1).log
+	! grep 'no measured derate' $(HANDOFF_WORK)/perm_top/views/merge_$(1).log
 	python3 $(HANDOFF_SCRIPTS)/supply_pins.py --lib $$@.tmp
 	mv $$@.tmp $$@
 endef

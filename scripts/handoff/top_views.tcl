@@ -4,6 +4,7 @@ source [file dirname [info script]]/libraries.tcl
 set corner $::env(HANDOFF_CORNER)
 set slew $::env(HANDOFF_SLEW)
 set out $::env(HANDOFF_OUT)
+set measure [expr {[info exists ::env(HANDOFF_DERATES)] && $::env(HANDOFF_DERATES)}]
 
 # Read the corner's cells and tile view
 # With several corners loaded, a view takes another corner's clock-to-output,
@@ -25,13 +26,19 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
   error "$source_sdc has no set_driving_cell line to drop"
 }
-set view_sdc $out/perm_top_view.sdc
+set view_sdc $out/perm_top_[expr {$measure ? "derates" : "view"}].sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
 
 # Read the constraints after the tree
-set ::clock_tree_built 1
+# The derate session leaves ::clock_tree_built unset, so that at_mean_arrival
+# launches the inputs from the ideal clock. The derated clock path of a
+# reference register would otherwise enter the measurement, and the view has
+# no such path.
+if {!$measure} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -44,8 +51,59 @@ set_input_transition $slew [get_ports -filter "direction == input" [lsearch -all
   [lmap port [all_inputs -no_clocks] { get_full_name $port }] {^(test_mode|scan_en)$}]]
 
 # Write the views
-write_timing_model -library_name perm_top_$corner $out/perm_top_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/perm_top.lef
+if {!$measure} {
+  write_timing_model -library_name perm_top_$corner $out/perm_top_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/perm_top.lef
+  }
+  puts "handoff: perm_top view written for the $corner corner at $slew ps input slew"
+  exit
 }
-puts "handoff: perm_top view written for the $corner corner at $slew ps input slew"
+
+# Measure the derate at each input
+# write_timing_model sets the SDC's derates aside, so the view's setup and
+# hold values leave out the derate on the top's own input and clock paths.
+# The change in each input's worst slack when the derates are taken off goes
+# into all of its setup or hold tables (merge_views.py --derate).
+proc worst_slacks {property} {
+  set worst [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port $property]
+    if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e20} {
+      dict set worst [get_full_name $port] $slack
+    }
+  }
+  return $worst
+}
+set setup_derated [worst_slacks slack_max]
+set hold_derated [worst_slacks slack_min]
+unset_timing_derate
+set setup_plain [worst_slacks slack_max]
+set hold_plain [worst_slacks slack_min]
+if {[dict size $setup_derated] == 0 || [dict size $hold_derated] == 0} {
+  error "no input has a setup and a hold slack to measure the derate on"
+}
+
+# Write each input's change in ps
+set names [lsort -unique [concat [dict keys $setup_derated] [dict keys $hold_derated]]]
+set channel [open $out/perm_top_${corner}_ocv.txt w]
+puts $channel "# pin setup_ps hold_ps"
+set largest {0.0 0.0}
+foreach name $names {
+  set change {}
+  foreach derated [list $setup_derated $hold_derated] plain [list $setup_plain $hold_plain] {
+    if {[dict exists $derated $name] != [dict exists $plain $name]} {
+      error "$name has a slack only with the derates or only without them"
+    }
+    set value 0.0
+    if {[dict exists $derated $name]} {
+      set value [expr {[dict get $plain $name] - [dict get $derated $name]}]
+    }
+    lappend change $value
+  }
+  set largest [lmap value $change most $largest { expr {max($value, $most)} }]
+  puts $channel [format "%s %.3f %.3f" $name {*}$change]
+}
+close $channel
+puts [format "handoff: perm_top derates measured for the %s corner at %s ps input slew on %d inputs, at most %.1f ps setup and %.1f ps hold" \
+  $corner $slew [llength $names] {*}$largest]
