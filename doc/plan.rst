@@ -625,6 +625,19 @@ one mean, a spine register and a tile register see the same clock, so the
 tile budgets below and the top's port budgets, which count from the spine's
 mean, refer to the same edge.
 
+The routed estimate that the trim reads is not the extracted wire: on run 8
+it read u_tile5's pin 50 ps later and u_tile4's 7 ps later than the
+extracted top, so u_tile4 ended 60 ps after the spine's mean. The lane inputs
+leave each tile a narrow window (their setup slack at SS plus their hold
+slack at FF was 29 to 56 ps on run 8), so each tile's clock is set once more
+on the routed, extracted top (flow/top/tile_clock.tcl): whole delay cells are
+added ahead of its core_clk pin, or the last cells of its chain taken out, to
+the count that leaves every path through the tile's pins the most setup room
+once its hold is repaired. Hold is then repaired on the routed top by slower
+twins where setup is plentiful and by buffers ahead of register data pins and
+tile inputs, and only the changed nets and their neighbours are routed again
+(flow/top/eco_clock.tcl, flow/top/eco_route.tcl).
+
 The top's clock tree and every later stage read the tile's final views,
 because views from an earlier tile stage estimate the tile's insertion from
 unrouted wires, and a tree balanced to them would miss the target on the

@@ -137,6 +137,33 @@ top-route: top-cts
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_TRIM_LOG)
 	$(TOP_FLOW) do-route
 
+# Set each tile's clock on the routed wires and buffer the hold misses that
+# are left, on the routed, filled top: only the nets whose pins changed and
+# their neighbours' nets are routed again (flow/top/eco_clock.tcl,
+# flow/top/tile_clock.tcl, flow/top/eco_route.tcl). The result is
+# 5_3_clock.odb.
+TOP_CLOCK_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_3_clock_eco.log
+TOP_CLOCK_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_SDC) \
+  PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_3_clock_edits.txt \
+  PERM_ECO_TCL=$(TOP_ROOT)/flow/tile/eco.tcl PERM_ECO_EDITS_TCL=$(TOP_ROOT)/flow/tile/eco_edits.tcl \
+  PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) \
+  PERM_CLOCK_DELAY_CELL=BUFx8_ASAP7_75t_L PERM_ECO_INPUT=5_3_fillcell PERM_ECO_OUTPUT=5_3_clock \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  openroad -no_splash -threads $(TOP_THREADS) -exit
+TOP_CLOCK_ECO_FILES = $(addprefix $(TOP_ROOT)/flow/top/,eco_clock.tcl tile_clock.tcl eco_clock_edits.tcl eco_route.tcl) \
+  $(TOP_ROOT)/flow/tile/eco.tcl $(TOP_ROOT)/flow/tile/eco_edits.tcl
+$(TOP_CLOCK_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CLOCK_ECO_FILES) $(TOP_SDC)
+	$(TOP_CLOCK_ECO) $(TOP_ROOT)/flow/top/eco_clock.tcl > $@.tmp 2>&1
+	$(TOP_CLOCK_ECO) $(TOP_ROOT)/flow/top/eco_route.tcl >> $@.tmp 2>&1
+	grep -q "ECO route: wrote 5_3_clock.odb" $@.tmp
+	mv $@.tmp $@
+	grep "^Tile clock\|^Hold:\|^ECO route" $@
+
+.PHONY: top-clock-eco
+top-clock-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_CLOCK_ECO_LOG)
+
 # Swap the cells of failing setup paths, and the drivers of slow edges, to
 # SLVT on the routed, filled top, and hand the result to the finishing stages
 # as 5_route.odb. A swap keeps footprint and pins, so nothing is routed again.
@@ -147,11 +174,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_TRIM_LOG)
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_4_eco.log
 TOP_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_SDC) \
   PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_4_eco_edits.txt \
-  PERM_ECO_STEPS='swap slew' PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) \
+  PERM_ECO_STEPS='swap slew' PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) PERM_ECO_INPUT=5_3_clock \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TOP_THREADS) -exit
-$(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/tile/eco.tcl $(TOP_ROOT)/flow/tile/eco_apply.tcl \
+$(TOP_ECO_LOG): $(TOP_CLOCK_ECO_LOG) $(TOP_ROOT)/flow/tile/eco.tcl $(TOP_ROOT)/flow/tile/eco_apply.tcl \
   $(TOP_ROOT)/flow/tile/eco_edits.tcl $(TOP_SDC)
 	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
 	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
@@ -159,7 +186,7 @@ $(TOP_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/tile/eco.tcl $(
 	grep "^ECO" $@
 
 .PHONY: top-eco
-top-eco: top-route
+top-eco: top-clock-eco
 	$(MAKE) --no-print-directory $(TOP_ECO_LOG)
 
 top-final: top-eco

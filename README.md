@@ -89,7 +89,7 @@ Other targets:
 | `make model` | the reference model's tests |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile; the ECO has three sessions on the routed tile (edits with a full route, slew swaps, last setup and hold) |
 | `make tile-abstract` | the finished tile and its views: LEF, and Liberty at slow, typical and fast, one corner and input slew a session, with the derate inside the tile added to each input's setup and hold tables |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; the ECO swaps cells of failing paths and slow edges to SLVT |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-clock-eco`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; `top-clock-eco` sets each tile's clock and repairs hold on the routed top, routing only the changed nets again; the ECO then swaps cells of failing paths and slow edges to SLVT |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
@@ -99,6 +99,8 @@ Other targets:
 | `make report-tile-nets`, `report-clock-insertion` | slew on every net at a tile output pin, and core_clk arrival by clock gate, mux or port and at each tile, at SS and FF, in build/reports (set REPORT_ODB and REPORT_DIR for another run) |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
+| `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
+| `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
 Thread counts are pinned in flow/tile.mk and flow/top.mk (tile 8 to the
 clock tree and 10 for route and ECO, top 14), because the placer, the tree
@@ -106,8 +108,6 @@ builder and the router give other results at another count. The routed
 databases land in build/perm_tile/results/asap7/perm_tile/base/6_final.odb
 (`make tile-abstract`) and build/perm_top/results/asap7/perm_top/base/6_final.odb
 (`make top-final`).
-| `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
-| `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
 The own simulations are in tests/sim: `four_state.sh` (no control output
 unknown after reset, Icarus), `capture_pulses.sh` (two core and one ring pulse
