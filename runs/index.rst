@@ -327,6 +327,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 8 iterations (1 h 20 min at 14 threads)
      - 51,977 um2 design area at route
      - perm_top_route_5.rst, perm_top_signoff_5.txt
+   * - top 9
+     - 0c3c961
+     - 2
+     - one make from synthesis on the final views; detailed route, tile clocks and hold on the routed top, SLVT swaps, GDS, full sign-off
+     - -24.0 (sign-off, SS, 20 endpoints); -30.3 at global route (flow)
+     - -116.2 over 20 endpoints (sign-off)
+     - -28.9 (sign-off, FF, 132 endpoints, lane inputs)
+     - 0
+     - 0 after 7 iterations (52 min at 14 threads); 0 after 5 in the routed clock and hold stage
+     - 52,126 um2 design area at route, before the 2,098 cells of the routed stage
+     - perm_top_route_6.rst, perm_top_signoff_6.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

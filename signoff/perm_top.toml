@@ -89,7 +89,7 @@ reason = "held for the whole handshake; the core side loads it only on the synch
 
 [[crossing]]
 scheme = "other"
-from = ["u_spine_config.u_crossing.u_acknowledge_sync.second_stage", "u_tile*.scan_out"]
+from = ["u_spine_config.u_crossing.held_data[1]_reg", "u_tile*.scan_out"]
 to = ["scan_out"]
 reason = "the chains end on ring-tree flops; scan_out is read only in shift mode, where every flop runs on its group's shift clock"
 
