@@ -7,8 +7,9 @@ and the specification and the interface guide carry the fix. Rows DR-1 to
 DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
 specification was written, DR-25 by the four-state simulation, DR-26 to
-DR-28 in the top's layout runs 6 and 7, and DR-29 in the hand-off read-back
-of the rebuilt tile.
+DR-28 in the top's layout runs 6 and 7, DR-29 in the hand-off read-back
+of the rebuilt tile, and DR-30 and DR-31 in the top's runs 8 and 9. DR-31
+is not fixed yet.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -278,3 +279,27 @@ Bench runs are named as in the specification, section Names and figures.
        and the difference is added to that input's setup and hold tables
      - the hand-off port comparison (scripts/handoff) and flat timing, tile
        run 5 and top run 8
+   * - DR-30
+     - The trim at global route balances the tiles on the routed estimate,
+       which read u_tile5's pin 50 ps later than the extracted top and
+       u_tile4's 7 ps later (run 8). The lane inputs keep a 0 ps hold
+       budget, which the limits fix, and leave each tile a window of 29 to
+       56 ps, so a tile 60 ps late missed hold at FF by 42.9 ps.
+     - serious
+     - Each tile's clock is set again on the routed, extracted top by whole
+       delay cells ahead of its pin, and hold is repaired there with
+       buffers ahead of the tile inputs (flow/top/tile_clock.tcl,
+       flow/top/eco_clock.tcl). Run 9 came to -28.9 ps at FF on 132
+       endpoints, where the lane pins' setup ran out first.
+     - signoff timing at the top, run 9
+   * - DR-31
+     - The full-width control loop leaves a tile (ctl_fw_present), crosses
+       the spine's AND and OR tree and enters every tile again (ctl_open) in
+       one cycle. In run 9 it took 582 ps from u_tile3's clock pin to its
+       output, 560 ps in the spine and a 147 ps setup value, 24 ps more than
+       the period, with every spine cell on it SLVT already.
+     - serious
+     - Not fixed. The spine's share must be placed shorter, or the loop
+       retimed by a register in the spine, an RTL change whose effect on
+       latency and interval the bench must show at W = 2, 4 and 8
+     - signoff timing at the top, run 9

@@ -13,7 +13,7 @@ LANE_PORT = re.compile(r"^(op_valid|op_ready|op_data|op_index|res_valid|res_data
 WEST_PORTS = ("ring_", "scan_", "core_rst_n", "test_mode")
 FLOP = re.compile(r"^(S?DFF|SDF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
-FLOW_BUFFER = re.compile(r"^(place|wire|rebuffer|split|input|output|clkbuf|clkload|hold|fanout|max_length)\d")
+FLOW_BUFFER = re.compile(r"^(place|wire|rebuffer|split|input|output|clkbuf|clkload|hold|fanout|max_length|eco_hold_\d+_)\d")
 
 # Targets of the specification and the plan
 # The tile's outline is sized at 52%, and placement buffers may add up to six
@@ -213,8 +213,8 @@ def check_tile(path, settings):
 
 
 def reach_tile_pin(net, tile_name, depth=0):
-    """Find the tile pin that a lane port feeds or is fed from, past port and repair buffers."""
-    if net is None or depth > 4:
+    """Find the tile pin that a lane port feeds or is fed from, past port, repair and hold buffers."""
+    if net is None or depth > 10:
         return None
     for iterm in net.getITerms():
         if iterm.getInst().getName() == tile_name:
