@@ -231,6 +231,26 @@ arrival plus its view's insertion, 370.6 ps at SS and 217.8 ps at FF):
      - 735.7, 737.5, 760.5
      - 437.1, 424.8, 452.4
 
+Flat timing (make flat-timing with sign-off's SPEF, ps)::
+
+   mode     corner   parasitics  setup_wns    setup_tns   hold_wns     hold_tns cross_setup cross_hold  verdict
+   func     slow     spef            -20.2       -199.0      -10.5        -28.3       -20.2      -10.5  FAIL
+   func     typical  spef            156.1          0.0      -18.7       -219.5       156.1      -18.7  FAIL
+   func     fast     spef            232.8          0.0      -30.2      -1773.6       232.8      -30.2  FAIL
+   shift    slow     spef            931.7          0.0       21.2          0.0      1469.9       41.1  PASS
+   shift    typical  spef            953.6          0.0       10.1          0.0      1733.8       27.7  PASS
+   shift    fast     spef            965.2          0.0        2.0          0.0      1849.1        9.2  PASS
+   capture  slow     spef            -20.2       -199.0      -10.5        -28.3       -20.2      -10.5  FAIL
+   capture  typical  spef            156.1          0.0      -18.7       -219.5       156.1      -18.7  FAIL
+   capture  fast     spef            232.8          0.0      -30.2      -1773.6       232.8      -30.2  FAIL
+
+Flat timing reads the loop 3.8 ps kinder than sign-off and FF hold 1.3 ps
+worse. At SS it finds -10.5 ps of hold on op_index[885] into u_tile7 that
+the views meet, the same direction as run 8's 11.9 ps at SS.
+
+The routed top of this run is in perm_top_routed.png (scripts/layout_picture.tcl
+on 6_final.odb).
+
 What is left
 ------------
 

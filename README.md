@@ -14,13 +14,14 @@ clock generator.
 
 The design is **not signed off**. The tile is: rebuilt from a clean build
 folder as tile run 5, it gave SIGNOFF PASS with 27 checks passed (sign-off at
-b57525c, setup +3.4 ps, hold +3.7 ps). The top's run 8 (flow files of
-6419101, sign-off at e72915f) fixed run 7's setup miss between the router
-and the merge stage, its slew pin and its gap between flat and view-based
-timing, and its port-register skew now passes. It is open on hold at the
-lane inputs into the tiles (-42.9 ps at FF) and on 3.0 ps of setup. Every
-miss stands in signoff/pending with its figure (see
-[What is open](#what-is-open)).
+b57525c, setup +3.4 ps, hold +3.7 ps). The top's run 9 was built by one make
+from synthesis on the final tile views, with a new stage that sets each
+tile's clock and repairs hold on the routed top (flow files and sign-off at
+0c3c961). It ends SIGNOFF FAIL with 26 checks passed: 24.0 ps short of setup
+on the full-width control loop through the spine, 28.9 ps short of hold at
+FF on lane inputs into u_tile7 and u_tile3, and four register clock pins at
+99.5 ps of slew at TT. Every miss stands in signoff/pending with its figure
+(see [What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -36,35 +37,36 @@ Sign-off figures are the sign-off command's own.
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | ir passes | b57525c |
 | Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | b57525c, runs/perm_tile_signoff_3.txt |
-| Setup, top, sign-off, SS | 0 ps | -3.0 ps, 12 of 10,307 endpoints (u_tile7/ctl_index_valid to read_select[120]); run 7: -23.0 ps | e72915f, runs/perm_top_route_5.rst |
-| Hold, top, sign-off, every mode | 0 ps | -42.9 ps at FF, 732 endpoints, lane inputs into the tiles (op_valid[4] into u_tile4); run 7: +5.5 ps on views without the tile's derate | e72915f |
-| Slew, top | 0.32 ns | pass, worst pin 0.275 ns; run 7: 1 pin at 0.3506 ns | e72915f |
-| Port registers' clock arrival, top | within 50 ps of the mean | pass; run 7: 54.9 ps | e72915f |
-| Static IR drop, top | at most 1.8% (its share) | ir passes | e72915f |
-| Top routing, LVS | clean | routing and LVS pass | e72915f |
-| Top DRC | clean | pass (148 of 740 windows drawn) | e72915f |
-| Top power, test=peak, TT | recorded | 97.1 mW for the block (run 7: 94.7 mW) | e72915f, runs/signoff.csv |
-| Top detailed route and GDS | 0 violations | 0 after 8 iterations (1 h 20 min at 14 threads); GDS written | 6419101, runs/perm_top_route_5.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; clocks and electrical failed only on their pending rows, which are taken out; slack open | e72915f, runs/perm_top_signoff_5.txt |
+| Setup, top, sign-off, SS | 0 ps | -24.0 ps, 20 of 10,307 endpoints (u_tile3/ctl_fw_present through the spine into u_tile3/ctl_open); run 8: -3.0 ps | 0c3c961, runs/perm_top_route_6.rst |
+| Hold, top, sign-off, every mode | 0 ps | -28.9 ps at FF, 132 endpoints, and -17.1 ps at TT, lane inputs into u_tile7 (op_valid[7]); met at SS; run 8: -42.9 ps at FF, 732 endpoints | 0c3c961 |
+| Slew, top | 0.32 ns | pass (electrical) | 0c3c961 |
+| Port registers' clock arrival, top | within 50 ps of the mean | pass | 0c3c961 |
+| Register clock pin slew, top, TT | at most 60 ps | 99.5 ps on 4 of 3,465 pins (one leaf net of the merge stage); run 8: pass | 0c3c961 |
+| Static IR drop, top | at most 1.8% (its share) | ir passes | 0c3c961 |
+| Top routing, LVS | clean | routing and LVS pass | 0c3c961 |
+| Top DRC | clean | pass (148 of 740 windows drawn) | 0c3c961 |
+| Top power, test=peak, TT | recorded | 98.17 mW for the block (run 8: 97.1 mW) | 0c3c961, runs/signoff.csv |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (52 min at 14 threads), and 0 after 5 in the routed clock and hold stage (2,098 cells added, 14,547 nets routed again); GDS written | 0c3c961, runs/perm_top_route_6.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: crossings (the chain-tail entry, mended after the run: `--only crossings` passes) and clocks (pin slew); slack open | 0c3c961, runs/perm_top_signoff_6.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
 | Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
 | Full-width interval | 16 / W = 8 cycles | 8 | bench, b57525c |
 | Mutants, tile | 85% of 30, 70% of 20 control | pass | b57525c |
-| Mutants, top | 85% of 30, 70% of 20 control | pass (one survivor, proved equal by make formal-mutants) | e72915f |
+| Mutants, top | 85% of 30, 70% of 20 control | pass | 0c3c961 |
 | Mutant survivors | killed or proved | 5 of 6 proved equal to the RTL (make formal-mutants); request_seen in the crossing differs, within the interface's delivery bound | b57525c |
-| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | e72915f |
+| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | 0c3c961 |
 | Tile utilization | 52% | outline at 52%; 56.9% of the core after layout | e72915f, make own-floorplan |
-| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, e72915f |
+| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, 0c3c961 |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| SLVT share | at most 28% of cells | tile 15.69%, top 9.62%, block 14.77% (make own-slvt) | e72915f |
-| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | e72915f |
-| Idle power | at most 15% of peak | 3.02 mW, 3.1% of the 97.1 mW peak (run 7: 3.0%) | e72915f, make own-idle-power |
-| Shift-mode IR drop | within the shares | tile 0.049%, top 0.317% at 24.8 mW (run 7: top 1.054%) | e72915f, make own-shift-ir |
-| Flat timing across levels | 0 ps | setup -7.1 ps (func SS, the same path as sign-off's); hold -44.8 ps (func FF), -26.3 ps (shift FF); run 7: setup -52.6 ps | e72915f, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b57525c, make scan-shift-final |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | b57525c, e72915f |
+| SLVT share | at most 28% of cells | tile 15.69%, top 8.9%, block 14.56% (make own-slvt) | 0c3c961 |
+| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan) | 0c3c961 |
+| Idle power | at most 15% of peak | 3.07 mW, 3.1% of the 98.17 mW peak | 0c3c961, make own-idle-power |
+| Shift-mode IR drop | within the shares | tile 0.049%, top 0.346% at 24.8 mW, together 0.395% | 0c3c961, make own-shift-ir |
+| Flat timing across levels | 0 ps | func setup -20.2 ps (SS), hold -10.5 ps (SS) and -30.2 ps (FF); shift passes (hold +2.0 ps at FF); run 8: setup -7.1 ps, hold -44.8 ps | 0c3c961, make flat-timing |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 0c3c961, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | 0c3c961 |
 
 ## Using this repository
 
@@ -148,81 +150,82 @@ Closed:
 
 - RTL freeze, declared above at c547882, with coverage in CI.
 - The tile is signed off. Tile run 5 rebuilt it from a clean build folder at
-  pinned thread counts, and a timing step after the ECO's full route (a
-  delayed capture clock on head_match_reg and a hold buffer ahead of
-  op_ready_reg) gave SIGNOFF PASS with 27 checks passed at b57525c: setup
-  +3.4 ps, hold +3.7 ps (runs/perm_tile_route_2.rst,
-  runs/perm_tile_signoff_3.txt). The chain-tail crossing entry now names this
-  placement's register.
-- Top run 8 (flow files of 6419101, sign-off at e72915f,
-  runs/perm_top_route_5.rst, runs/perm_top_signoff_5.txt) fixed run 7's
-  three sign-off misses. The router-to-merge setup miss (-23.0 ps) and the
-  port-register skew (54.9 ps, now within 50 ps) are gone, because every
-  register group and every tile is padded to one insertion target after the
-  tree and trimmed at global route; the spine's 27 groups now have their
-  means within 41 ps at SS. The slew pin is gone, because tile output nets
-  over 60 um are buffered at the pin; sign-off's worst pin reads 0.275 ns.
-  The gap between flat and view-based timing is closed to 4.1 ps of setup and
-  1.9 ps of hold at FF, because the tile views carry tables over the input
-  slew and the derate inside the tile (DR-28, DR-29).
-- On run 8: routing, LVS, DRC, IR, power, gatesim, equiv, bench, coverage,
-  mutants, crossings, clocks and electrical pass in sign-off (clocks and
-  electrical failed only on their stale pending rows, now removed); the scan shift through every
-  chain of both final netlists, the capture-pulse check on the RTL and both
-  final netlists, SLVT share, the floorplan check, idle power (3.1% of peak)
-  and the shift-mode drop (top 0.317%) pass.
-- `bash .ci/run` on a clean clone of e72915f (later commits change only
-  documents, run records and pending rows): 12 passed, 0 failed.
+  pinned thread counts, and a timing step after the ECO's full route gave
+  SIGNOFF PASS with 27 checks passed at b57525c: setup +3.4 ps, hold +3.7 ps
+  (runs/perm_tile_route_2.rst, runs/perm_tile_signoff_3.txt).
+- Top run 9 was built by one make from synthesis to GDS on the final tile
+  views, at 14 threads (flow files of 0c3c961, runs/perm_top_route_6.rst).
+  The top's tree and global route now read the views with the tile's
+  derate, which run 8's did not.
+- A new stage sets each tile's clock on the routed, extracted top and
+  repairs hold there (make top-clock-eco, DR-30). On run 9 it moved six
+  tiles by one or two delay cells, added 2,098 cells and routed 14,547 nets
+  again with 0 violations in 32 minutes. Hold at the lane inputs went from
+  run 8's -42.9 ps at FF on 732 endpoints to -28.9 ps on 132, and hold at SS
+  is met.
+- On run 9, sign-off passes routing, LVS, DRC (148 of 740 windows), IR,
+  power (98.17 mW), gatesim, equiv, bench, coverage, mutants, electrical,
+  port-register skew and 19 other checks (0c3c961,
+  runs/perm_top_signoff_6.txt). The scan chain 19 now ends on
+  held_data[1]_reg, and the chain-tail crossing entry names it;
+  `signoff run --only crossings` then passes.
+- Own checks on run 9 (0c3c961): the scan shift through every chain of both
+  final netlists, four-state, the capture pulses on the RTL and both final
+  netlists, SLVT share (block 14.56%), idle power (3.1% of peak), the
+  shift-mode drop (top 0.346%) and the floorplan check (25 of 25) pass. The
+  floorplan check now follows a lane port through up to ten buffers and
+  counts the routed stage's hold buffers with the flow's own.
+- The top's hand-off views carry the derate at each input, as the tile's
+  do. On run 8's database the top's inputs then agree with its netlist
+  within the 10 ps tolerance at SS, TT and FF (698f036).
+- `bash .ci/run` on a clean clone of dc8c084 (later commits change only the
+  floorplan check, documents and run records): 12 passed, 0 failed.
 - Mutant survivors: make formal-mutants proves five of the six survivors
-  equal to the original RTL (the operand buffer's three, the compare gate
-  and the claimed map), and each proof fails on a mutant that the bench
+  equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
 
 Open:
 
-- Top, in signoff/pending (e72915f):
-  - hold on the lane inputs into the tiles, -42.9 ps at FF (op_valid[4]
-    into u_tile4, 732 endpoints), -24.2 ps at SS. Adding the tile's own
-    derate to the views raised each input's hold value by 24 to 30 ps, and
-    the top's tree and global route were built on views without it. The
-    lane inputs carry a 450 ps setup and a 0 ps hold budget at the same
-    port, and u_tile4's registers arrive 65 ps after the top's port
-    registers at SS, so the hold repair of the top cannot pad these paths
-    without costing setup. The next run builds the tree on the final views
-    and must either bring the tiles within the target on the routed wires or
-    give the lane inputs a hold budget in the specification;
-  - setup -3.0 ps at SS on 12 endpoints (u_tile7/ctl_index_valid into
-    u_spine_router.read_select[120]_reg).
-- Flat timing (make flat-timing, e72915f): setup -7.1 ps at SS and hold
-  -44.8 ps at FF in func, -26.3 ps at FF in shift, all on the same lane
-  input paths as sign-off. The view gives each output's earliest
-  clock-to-output the latest delay, 9 to 21 ps kinder than the netlist, and
-  this is not corrected in the views.
-- The top of run 8 was not built by one uninterrupted make: its tree and
-  global route read the tile views before the tile's timing step and derate,
-  and the ECO and finish were made with the tree's database marked old. A
-  clean `make signoff` has not been run this session, and the make
-  dependencies now rebuild the top's tree when the tile views change.
-- Tile-net report (make report-tile-nets): seven nets behind pin or port
-  buffers read above 90% of the 0.32 ns slew limit in the report (scan_out
-  ports up to 0.832 ns over 386 um, ring_data nets between neighbouring
-  tiles up to 0.400 ns over 164 um), which sign-off's slew check does not
-  list. The difference was not traced.
-- Hand-off (make handoff, run 8 and tile run 5): both levels' GDS, LEF,
-  Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each
-  mode and the scan chain descriptions are written and read back in
-  OpenROAD and OpenSTA without error. The port comparison against each
-  level's netlist fails its 10 ps tolerance. The tile's inputs agree within
-  1 ps except op_index[109] (up to 15.6 ps), and its outputs' earliest
-  clock-to-output is up to 20.7 ps kinder at SS. The top's Liberty is 16 to
-  40 ps kinder than its netlist at the inputs, because the top's views do
-  not yet carry the derate that the tile's now do. The IR and hold reports
-  (make ir-hold-reports) were started on run 8 and had given, when this note
-  was written, the func drop at 1.25 times peak of the tile (SS 0.464%, FF
-  0.500%) and the top (SS 0.804%, FF 0.827%) and the tile's shift drop at SS
-  (0.055%); the top's shift drop and the tile's at FF had not finished.
+- Top, in signoff/pending (0c3c961):
+  - setup -24.0 ps at SS on 20 endpoints, the full-width control loop from
+    u_tile3's ctl_fw_present through the spine's AND and OR tree back into
+    u_tile3's ctl_open (DR-31). The spine takes 560 ps on SLVT cells and
+    wire buffers, against the 370 ps that the specification's budget gives
+    it, and a move of the tile's clock cannot help a path that starts and
+    ends in the same tile. It needs the spine's share placed shorter or the
+    loop retimed by a register in the spine (an RTL change, with this
+    report as its reason);
+  - hold -28.9 ps at FF on 132 endpoints and -17.1 ps at TT, lane inputs
+    into u_tile7 and u_tile3 whose setup ran out before their hold buffers
+    were all placed. The tile clock step moved u_tile7 one cell later for
+    5.4 ps of room on the loop above, which added 5.8 ns of hold to repair;
+    when no count gives room, it should keep the count that leaves the
+    least hold to repair;
+  - register clock pin slew 99.5 ps at TT (at most 60 ps) on four merge
+    registers of one leaf net, whose BUFx8 also drives a far copy of the
+    leaf buffer 147 um away; run 8's tree passed this item.
+- Flat timing (make flat-timing, 0c3c961): setup -20.2 ps at SS in func
+  and capture on the same loop as sign-off (sign-off -24.0 ps), hold
+  -30.2 ps at FF (sign-off -28.9 ps) and -10.5 ps at SS, op_index[885] into
+  u_tile7's operand buffer, which sign-off's view-based timing meets. Shift
+  passes at every corner (hold +2.0 ps at FF; run 8 -26.3 ps).
+- Run 9 is worse than run 8 before the new stage: the views' higher hold
+  values made the tree's hold repair insert 3,875 buffers (run 8: 2,046),
+  and global route ended 30 ps short of setup on the control paths between
+  the tiles and the spine. The tiles' registers should be clocked a little
+  before the spine's mean at the tree already, so that the lane inputs meet
+  hold without buffers.
+- Tile-net report (make report-tile-nets, run 8): seven nets behind pin or
+  port buffers read above 90% of the 0.32 ns slew limit in the report, which
+  sign-off's slew check does not list. The difference was not traced.
+- Hand-off (make handoff on run 9, started at 0c3c961 with the top views of
+  698f036): the top's inputs now agree with its netlist within 5 ps at SS
+  (lane inputs within 2.2 ps, scan_in[5] 4.9 ps). The views' earliest clock-to-output at the
+  outputs is still the latest delay, up to 20.7 ps kinder than the netlist
+  at SS, so the port comparison fails on outputs at both levels.
   doc/release_notes.rst is not written, and no `signoff run --release` was
-  made, because the top is not signed off.
+  made, because the top is not signed off. The IR and hold reports (make
+  ir-hold-reports) were not run on run 9.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
