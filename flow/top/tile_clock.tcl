@@ -193,15 +193,17 @@ foreach inst $tile_insts {
     lassign [tile_clock_score $pins $move_slow $move_fast] score where deficit
     lappend tried [list $score $count $move_slow $move_fast $where $deficit]
   }
-  # Where some counts leave every pin room, take the one among them that
-  # leaves the least hold to repair, since each repair is a slower cell or a
-  # new buffer; otherwise the one with the most room
+  # Take the count that leaves the least hold to repair among those that
+  # leave every pin room, or else among those within 10 ps of the most room
+  # Each repair is a slower cell or a new buffer. On run 9, u_tile7 moved one
+  # cell later for 5.4 ps more room on a path that leaves the tile and comes
+  # back to it, which no move can mend, and its lane inputs then ran out of
+  # setup before their hold was repaired.
   set best [lindex [lsort -real -decreasing -index 0 $tried] 0]
-  if {[lindex $best 0] >= 0} {
-    foreach row $tried {
-      if {[lindex $row 0] >= 0 && [lindex $row 5] < [lindex $best 5] - 1.0} {
-        set best $row
-      }
+  set floor [expr {[lindex $best 0] >= 0 ? 0.0 : [lindex $best 0] - 10.0}]
+  foreach row $tried {
+    if {[lindex $row 0] >= $floor && [lindex $row 5] < [lindex $best 5] - 1.0} {
+      set best $row
     }
   }
   foreach row $tried {
