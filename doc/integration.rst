@@ -47,10 +47,10 @@ insertion delay, so that their launching and capturing registers see the same
 edge as the block's port registers. The port registers lie within 50 ps of
 the mean arrival at every corner.
 
-The insertion delay of core_clk on the routed top (run 8, with the sign-off
+The insertion delay of core_clk on the routed top (run 10, with the sign-off
 extraction, midway between early and late) is given below. The tiles' port
 registers are reached at their core_clk pin arrival plus the insertion of
-the tile's timing view.
+the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -59,19 +59,20 @@ the tile's timing view.
      - SS
      - FF
    * - The top's own port registers
-     - 662.3 ps
-     - 384.1 ps
+     - 685.2 ps
+     - 397.6 ps
    * - The spine's 27 register groups, means
-     - 639.6 to 680.2 ps
-     - 363.4 to 394.9 ps
+     - 648.0 to 697.8 ps
+     - 365.6 to 431.8 ps
    * - The tiles' registers
-     - 667.3 to 727.0 ps
-     - 383.2 to 430.9 ps
+     - 664.7 to 737.8 ps
+     - 381.7 to 439.0 ps
 
-In this run the tiles' registers spread by 60 ps at SS, and those of u_tile4
-arrive 65 ps after the top's port registers, so the slices at group 4 see the
-latest edge. The insertion of ring_clk and of the shift clocks was not
-measured.
+In this run the tiles' registers spread by 73 ps at SS. Those of u_tile3,
+u_tile6 and u_tile7 arrive about 52 ps after the top's own port registers,
+so the slices at groups 3, 6 and 7 see the latest edge. The block is not
+signed off at these figures (see the README). The insertion of ring_clk and
+of the shift clocks was not measured.
 
 Resets
 ------

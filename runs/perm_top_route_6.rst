@@ -1,5 +1,5 @@
-Top run 9: one make from synthesis on the final views, tile clocks set on the routed top
-=========================================================================================
+Top runs 9 and 10: one make from synthesis on the final views, tile clocks set on the routed top
+=================================================================================================
 
 Run 8 (perm_top_route_5.rst) ended SIGNOFF FAIL on hold at the lane inputs
 into the tiles (-42.9 ps at FF, 732 endpoints) and on 3.0 ps of setup. Its
@@ -248,7 +248,50 @@ Flat timing reads the loop 3.8 ps kinder than sign-off and FF hold 1.3 ps
 worse. At SS it finds -10.5 ps of hold on op_index[885] into u_tile7 that
 the views meet, the same direction as run 8's 11.9 ps at SS.
 
-The routed top of this run is in perm_top_routed.png (scripts/layout_picture.tcl
+
+Run 10: no move without room
+----------------------------
+
+The tile clock step of run 9 moved u_tile7 one cell later for 5.4 ps more
+room on its worst path, which leaves the tile and comes back into it
+through the spine, so no move of the tile's clock can mend it; the move
+added 5.8 ns of lane-input hold to repair. From 6a41bef the step keeps,
+among the counts within 10 ps of the most room, the one that leaves the
+least hold to repair. Run 10 ran the routed clock and hold stage again on
+run 9's routed top with that rule (make top-final, 6a41bef); every other
+stage is run 9's.
+
+::
+
+   Tile clock: u_tile7      3    367.1    221.1     +0     +0.0     +0.0     3707  room -38.6 ps at ctl_open (setup -30.6, hold 114.2)
+   Hold: 1454 cells slowed
+   Hold: 1115 pins buffered with 1712 cells
+   ECO route: 13796 nets to route again
+   [INFO DRT-0199]   Number of violations = 3392, 425, 349, 18, 1, 1, 0 (33 min in all)
+   ECO: 185 cells swapped to SLVT, 108 kept for hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run 9 (0c3c961)
+     - Run 10 (6a41bef)
+   * - Setup at SS, func and capture
+     - -24.0 ps, 20 endpoints, -116.2 ps in all (u_tile3 to u_tile3)
+     - -28.2 ps, 3 endpoints, -58.6 ps in all (u_tile3/ctl_fw_present to
+       u_tile7/ctl_open)
+   * - Hold at FF, func and capture
+     - -28.9 ps, 132 endpoints, -723.6 ps in all
+     - -24.8 ps, 94 endpoints, -332.2 ps in all (op_valid[7] into u_tile7)
+   * - Hold at TT
+     - -17.1 ps, 10 endpoints
+     - -12.1 ps, 3 endpoints
+   * - Cells added by the routed stage
+     - 2,098
+     - 1,717
+RUN10_SIGNOFF_PLACEHOLDER
+
+The routed top of run 10 is in perm_top_routed.png (scripts/layout_picture.tcl
 on 6_final.odb).
 
 What is left

@@ -218,11 +218,14 @@ Open:
 - Tile-net report (make report-tile-nets, run 8): seven nets behind pin or
   port buffers read above 90% of the 0.32 ns slew limit in the report, which
   sign-off's slew check does not list. The difference was not traced.
-- Hand-off (make handoff on run 9, started at 0c3c961 with the top views of
-  698f036): the top's inputs now agree with its netlist within 5 ps at SS
-  (lane inputs within 2.2 ps, scan_in[5] 4.9 ps). The views' earliest clock-to-output at the
-  outputs is still the latest delay, up to 20.7 ps kinder than the netlist
-  at SS, so the port comparison fails on outputs at both levels.
+- Hand-off (make handoff on run 9, at 0c3c961 with the top views of
+  698f036): the views of both levels were written, and the top's inputs now
+  agree with its netlist within 5 ps at SS (lane inputs within 2.2 ps,
+  scan_in[5] 4.9 ps). The views' earliest clock-to-output is still the
+  latest delay, up to 16.0 ps kinder than the netlist on the top's lane
+  outputs and 37.8 ps on scan_out[19] at SS, so the port comparison fails on
+  outputs at both levels, and make stopped there: the read-backs were not
+  run on run 9 (on run 8 every view was read back without error).
   doc/release_notes.rst is not written, and no `signoff run --release` was
   made, because the top is not signed off. The IR and hold reports (make
   ir-hold-reports) were not run on run 9.
