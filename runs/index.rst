@@ -338,6 +338,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations (52 min at 14 threads); 0 after 5 in the routed clock and hold stage
      - 52,126 um2 design area at route, before the 2,098 cells of the routed stage
      - perm_top_route_6.rst, perm_top_signoff_6.txt
+   * - top 10
+     - 6a41bef
+     - 2
+     - run 9's routed top; the routed clock and hold stage again with its revised rule, SLVT swaps, GDS, full sign-off
+     - -28.2 (sign-off, SS, 3 endpoints)
+     - -58.6 over 3 endpoints (sign-off)
+     - -24.8 (sign-off, FF, 94 endpoints, lane inputs)
+     - 0 (run 9's)
+     - 0 after 7 iterations in the routed stage (33 min)
+     - 52,126 um2 design area at route (run 9's), before the 1,717 cells of the routed stage
+     - perm_top_route_6.rst, perm_top_signoff_7.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -289,7 +289,21 @@ stage is run 9's.
    * - Cells added by the routed stage
      - 2,098
      - 1,717
-RUN10_SIGNOFF_PLACEHOLDER
+
+``signoff run signoff/perm_top.toml -j 8 --record`` at 6a41bef
+(perm_top_signoff_7.txt)::
+
+   SIGNOFF OPEN perm_top (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every miss is on the pending list: slack as above, and the same four
+register clock pins at 99.5 ps of slew at TT as in run 9. Power 98.07 mW,
+DRC passes on 148 of 740 windows. Flat timing (make flat-timing): setup
+-29.7 ps at SS (u_tile3/ctl_fw_present_reg into u_tile7/op_ready_reg), hold
+-26.1 ps at FF and -10.8 ps at SS (op_index[783] into u_tile6), shift
+passes (hold +0.4 ps at FF). The tiles' registers arrive at 664.7 to
+737.8 ps at SS and 381.7 to 439.0 ps at FF with their views' insertion
+(make report-clock-insertion), the top's own port registers at 685.2 ps
+and 397.6 ps.
 
 The routed top of run 10 is in perm_top_routed.png (scripts/layout_picture.tcl
 on 6_final.odb).
