@@ -85,7 +85,16 @@ puts "moved $moved register clock pins to nearer leaves of their trees"
 # net, so they keep the tree's depth.
 set cloned 0
 set cloned_pins 0
+set lifted 0
 set group_limit [expr {25 * $dbu}]
+proc clock_net_has_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
 dict for {tree members} $leaves {
   foreach member $members {
     lassign $member net driver_x driver_y
@@ -126,13 +135,28 @@ dict for {tree members} $leaves {
       set centre_x [expr {$sum_x / [llength $group]}]
       set centre_y [expr {$sum_y / [llength $group]}]
       if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $far_limit} continue
+      # A leaf that the tree's wire repair hung off another leaf has that
+      # leaf's net as its parent. Run 9 fed such a copy from a BUFx8 leaf of
+      # the merge stage 147 um away, and the leaf's four registers read
+      # 99.5 ps of clock slew at TT. The copy is fed one level higher instead,
+      # which drops one buffer for about as much wire.
+      set feed $parent
+      set feed_driver [clock_driver $parent]
+      if {$feed_driver ne "" && [clock_net_has_registers $parent]} {
+        lassign [[$feed_driver getInst] getLocation] feed_x feed_y
+        set upper [[[$feed_driver getInst] findITerm A] getNet]
+        if {abs($centre_x - $feed_x) + abs($centre_y - $feed_y) > $far_limit && $upper ne "NULL"} {
+          set feed $upper
+          incr lifted
+        }
+      }
       set name "clkbuf_far_${cloned}"
       set copy [odb::dbInst_create $block $master $name]
       $copy setLocation $centre_x $centre_y
       $copy setPlacementStatus PLACED
       set copy_net [odb::dbNet_create $block "clknet_far_${cloned}"]
       $copy_net setSigType CLOCK
-      [$copy findITerm A] connect $parent
+      [$copy findITerm A] connect $feed
       [$copy findITerm Y] connect $copy_net
       foreach item $group {
         set iterm [lindex $item 1]
@@ -144,7 +168,7 @@ dict for {tree members} $leaves {
     }
   }
 }
-puts "gave $cloned_pins far register clock pins $cloned copies of their leaf buffers"
+puts "gave $cloned_pins far register clock pins $cloned copies of their leaf buffers, $lifted of them fed one level higher"
 
 # Balance the core clock's branches to one insertion target
 # The tree builder balances each gated net on its own and pads the shorter

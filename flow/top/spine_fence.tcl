@@ -64,3 +64,100 @@ foreach pattern {u_spine_clocks.u_core_controller.u_gate.* u_spine_clocks.g_grou
   }
 }
 puts "holding $held clock cells at the spine's centre"
+
+# Put the full-width control loop's gates between the tile rows' pin spans
+# Each tile's ctl_fw_present and ctl_fw_match pass the spine's AND and OR tree
+# and return to every tile as ctl_open and ctl_launch in the same cycle
+# (DR-31). Left to the placer, run 9 put that tree at x = 100 um, beside
+# u_tile1, and the loop from u_tile3 back to u_tile7 crossed 240 um of spine
+# out and 215 um back (about 320 ps of wire buffers of the spine's 551 ps at
+# SS), against 370 ps that the budget gives the spine. The gates that lie on a
+# path from those outputs to those inputs are held at the point that halves
+# the farthest pin of each side, where no tile's loop is longer than the
+# loop between the two end tiles. They are released with the fence.
+proc loop_sequential {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+proc loop_cone {start_iterms direction} {
+  set seen [dict create]
+  set work {}
+  foreach iterm $start_iterms {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend work $net
+    }
+  }
+  set visited_nets [dict create]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[dict exists $visited_nets [$net getName]]} continue
+    dict set visited_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [loop_sequential $inst]} continue
+      if {$direction eq "forward" && [$iterm isOutputSignal]} continue
+      if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        set sig [[$other getMTerm] getSigType]
+        if {$sig ne "SIGNAL"} continue
+        if {($direction eq "forward") != [$other isOutputSignal]} continue
+        set next [$other getNet]
+        if {$next ne "NULL"} {
+          lappend work $next
+        }
+      }
+    }
+  }
+  return $seen
+}
+set loop_sources {}
+set loop_sinks {}
+set source_xs {}
+set sink_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "perm_tile"} continue
+  foreach name {ctl_fw_present ctl_fw_match} {
+    set iterm [$inst findITerm $name]
+    lappend loop_sources $iterm
+    set box [$iterm getBBox]
+    lappend source_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  foreach name {ctl_open ctl_launch} {
+    set iterm [$inst findITerm $name]
+    lappend loop_sinks $iterm
+    set box [$iterm getBBox]
+    lappend sink_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+if {[llength $loop_sources] != 16 || [llength $loop_sinks] != 16} {
+  error "full-width loop: expected the control pins of eight tiles, found [llength $loop_sources] outputs and [llength $loop_sinks] inputs"
+}
+set forward [loop_cone $loop_sources forward]
+set backward [loop_cone $loop_sinks backward]
+set loop_cells {}
+dict for {name inst} $forward {
+  if {[dict exists $backward $name]} {
+    lappend loop_cells $inst
+  }
+}
+if {[llength $loop_cells] == 0} {
+  error "full-width loop: no gate lies between the tiles' control outputs and inputs"
+}
+set source_xs [lsort -integer $source_xs]
+set sink_xs [lsort -integer $sink_xs]
+set loop_x [expr {([lindex $source_xs 0] + [lindex $source_xs end] + [lindex $sink_xs 0] + [lindex $sink_xs end]) / 4}]
+set offset 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $loop_cells] {
+  set x [expr {$loop_x + ($offset % 6 - 3) * 24 * $site_width}]
+  set y [expr {$centre_y + (($offset / 6) % 2 ? 1 : -1) * (($offset / 6 + 1) / 2) * $row_height}]
+  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+  set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  odb::dbIntProperty_create $inst perm_loop_hold 1
+  incr offset
+}
+puts [format "holding %d full-width loop gates at x = %.1f um" [llength $loop_cells] [expr {double($loop_x) / $dbu}]]

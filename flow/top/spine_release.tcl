@@ -14,9 +14,17 @@ if {$region ne "NULL"} {
   puts "spine fence released"
 }
 
-# Free the clock cells held at the centre
+# Free the clock cells and the full-width loop's gates held at the centre
+set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_spine_clocks.* [$inst getName]]} {
+  if {[$inst getPlacementStatus] ne "FIRM"} continue
+  set held [odb::dbIntProperty_find $inst perm_loop_hold]
+  if {[string match u_spine_clocks.* [$inst getName]] || $held ne "NULL"} {
     $inst setPlacementStatus PLACED
+    incr released
+  }
+  if {$held ne "NULL"} {
+    odb::dbProperty_destroy $held
   }
 }
+puts "released $released held cells"
