@@ -203,3 +203,256 @@ give them a core_clk budget of 100 ps each way, so that every port is timed,
 and you need not time them in those modes.
 The chain lengths are given in the scan chain description that scan insertion
 writes.
+
+Pins
+----
+
+The block measures 363.312 x 191.430 um. Its signal pins are placed on the
+north, south and west edges, and none on the east edge. Every signal pin is
+0.024 um wide and reaches 0.192 um into the die. Positions below are pin
+centres in micrometres from the die's lower left corner, taken along the edge
+(x on the north and south edges, y on the west edge).
+
+Lanes 0 to 63 are on the north edge and lanes 64 to 127 on the south edge, on
+M5, in lane order from west to east. The 39 pins of one lane sit together at
+0.096 um, every second M5 track: its 16 op_data bits, then its 7 op_index
+bits, then its 16 res_data bits, each in ascending bit order. Lanes repeat
+every 5.136 um, and a few steps are 5.088 um where the pins snap to the track
+grid. Each group's op_valid, op_ready and res_valid sit between its lanes 7
+and 8. Every lane pin is placed straight across the port buffer strip from
+the tile pin that it feeds, so the pattern repeats at the tile pitch of
+90.288 um, and the south edge uses exactly the x positions of the north edge.
+A register-file slice that abuts the block lane for lane must present its
+pins in this order and at these positions.
+
+core_clk is on M5 on the north edge at x = 181.644 um, in the channel between
+tiles 1 and 2. The ring, reset, test and scan pins are on M4 on the west edge,
+within the spine's height, in the order of the first table from south to
+north. The supply pins are the block's M9 straps, which run north to south
+across the die.
+
+The three tables below are generated. They were written by
+scripts/handoff/pin_map.py from the final database of top run 10 (commit
+6a41bef), and you should not edit them by hand. To write them again from a
+routed or placed top, run ``make pin-map`` (set REPORT_ODB for a database
+other than the build's final top), which puts them in
+build/reports/pin_map.rst. The pins come from the top's pin placement step,
+so they do not change between runs with the same floorplan.
+
+=====  =====  =================  ================  ================  =========  =======  ====  ===========================  ==================
+Edge   Layer  Ports              First pin         Last pin          From (um)  To (um)  Pins  Pitch (um)                   Width x depth (um)
+=====  =====  =================  ================  ================  =========  =======  ====  ===========================  ==================
+north  M5     lanes 0 to 7       op_data[0]        res_data[127]     5.916      45.468   312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     group 0 handshake  op_valid[0]       res_valid[0]      46.140     46.332   3     0.096                        0.024 x 0.192
+north  M5     lanes 8 to 15      op_data[128]      res_data[255]     46.956     86.508   312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     lanes 16 to 23     op_data[256]      res_data[383]     96.204     135.756  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     group 1 handshake  op_valid[1]       res_valid[1]      136.428    136.620  3     0.096                        0.024 x 0.192
+north  M5     lanes 24 to 31     op_data[384]      res_data[511]     137.244    176.796  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     core_clk           core_clk          core_clk          181.644    181.644  1                                  0.024 x 0.192
+north  M5     lanes 32 to 39     op_data[512]      res_data[639]     186.492    226.044  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     group 2 handshake  op_valid[2]       res_valid[2]      226.716    226.908  3     0.096                        0.024 x 0.192
+north  M5     lanes 40 to 47     op_data[640]      res_data[767]     227.532    267.084  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     lanes 48 to 55     op_data[768]      res_data[895]     276.780    316.332  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+north  M5     group 3 handshake  op_valid[3]       res_valid[3]      317.004    317.196  3     0.096                        0.024 x 0.192
+north  M5     lanes 56 to 63     op_data[896]      res_data[1023]    317.820    357.372  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     lanes 64 to 71     op_data[1024]     res_data[1151]    5.916      45.468   312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     group 4 handshake  op_valid[4]       res_valid[4]      46.140     46.332   3     0.096                        0.024 x 0.192
+south  M5     lanes 72 to 79     op_data[1152]     res_data[1279]    46.956     86.508   312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     lanes 80 to 87     op_data[1280]     res_data[1407]    96.204     135.756  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     group 5 handshake  op_valid[5]       res_valid[5]      136.428    136.620  3     0.096                        0.024 x 0.192
+south  M5     lanes 88 to 95     op_data[1408]     res_data[1535]    137.244    176.796  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     lanes 96 to 103    op_data[1536]     res_data[1663]    186.492    226.044  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     group 6 handshake  op_valid[6]       res_valid[6]      226.716    226.908  3     0.096                        0.024 x 0.192
+south  M5     lanes 104 to 111   op_data[1664]     res_data[1791]    227.532    267.084  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     lanes 112 to 119   op_data[1792]     res_data[1919]    276.780    316.332  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+south  M5     group 7 handshake  op_valid[7]       res_valid[7]      317.004    317.196  3     0.096                        0.024 x 0.192
+south  M5     lanes 120 to 127   op_data[1920]     res_data[2047]    317.820    357.372  312   0.096, lanes 5.088 to 5.136  0.024 x 0.192
+west   M4     ring_clk           ring_clk          ring_clk          77.676     77.676   1                                  0.024 x 0.192
+west   M4     ring_rst_n         ring_rst_n        ring_rst_n        78.252     78.252   1                                  0.024 x 0.192
+west   M4     ring_in_frame      ring_in_frame     ring_in_frame     78.828     78.828   1                                  0.024 x 0.192
+west   M4     ring_in_data       ring_in_data[0]   ring_in_data[7]   79.404     83.436   8     0.576                        0.024 x 0.192
+west   M4     ring_out_frame     ring_out_frame    ring_out_frame    84.012     84.012   1                                  0.024 x 0.192
+west   M4     ring_out_data      ring_out_data[0]  ring_out_data[7]  84.540     88.572   8     0.576                        0.024 x 0.192
+west   M4     core_rst_n         core_rst_n        core_rst_n        89.148     89.148   1                                  0.024 x 0.192
+west   M4     test_mode          test_mode         test_mode         89.724     89.724   1                                  0.024 x 0.192
+west   M4     scan_en            scan_en           scan_en           90.300     90.300   1                                  0.024 x 0.192
+west   M4     scan_clk           scan_clk          scan_clk          90.876     90.876   1                                  0.024 x 0.192
+west   M4     scan_in            scan_in[0]        scan_in[19]       91.404     102.300  20    0.528 to 0.576               0.024 x 0.192
+west   M4     scan_out           scan_out[0]       scan_out[19]      102.876    113.724  20    0.528 to 0.576               0.024 x 0.192
+=====  =====  =================  ================  ================  =========  =======  ====  ===========================  ==================
+
+=========  =====  =================================================================================
+Lanes      Edge   Bits of lane l, in order along the edge
+=========  =====  =================================================================================
+0 to 63    north  op_data[16l+0] to [16l+15], op_index[7l+0] to [7l+6], res_data[16l+0] to [16l+15]
+64 to 127  south  op_data[16l+0] to [16l+15], op_index[7l+0] to [7l+6], res_data[16l+0] to [16l+15]
+=========  =====  =================================================================================
+
+===  =====  ======  ==============  ==========  ==========  ==========  =========  ================
+Net  Layer  Straps  Direction       Width (um)  Pitch (um)  First (um)  Last (um)  Extent (um)
+===  =====  ======  ==============  ==========  ==========  ==========  =========  ================
+VDD  M9     69      north to south  1.600       5.200       4.680       358.280    0.531 to 190.899
+VSS  M9     70      north to south  1.600       5.200       2.080       360.880    0.531 to 190.899
+===  =====  ======  ==============  ==========  ==========  ==========  =========  ================
+
+Supply bumps
+------------
+
+Supply is fed from bumps on a 50 um grid over the whole die, with VDD and
+VSS alternating as a checkerboard. On this die that gives 7 columns by 4
+rows, 14 bumps on each rail. The grid is centred on the die, so the outer
+columns lie 31.656 um in from the west and east edges and the outer rows
+20.715 um in from the north and south edges. Each bump has a 16 um pad that
+lands on the M9 straps of its own net.
+
+.. list-table:: Bump centres on M9, rows at y and columns at x (um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - 31.656
+     - 81.656
+     - 131.656
+     - 181.656
+     - 231.656
+     - 281.656
+     - 331.656
+   * - 170.715
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 120.715
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 70.715
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 20.715
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The rows at 20.715 and 70.715 um lie over the south tiles, and those at
+120.715 and 170.715 um over the north tiles. No row is centred over the
+spine. Tiles 0, 3, 4 and 7 each have two columns over them, and tiles 1, 2, 5
+and 6 have one. The column at 181.656 um runs over the channels between tiles
+1 and 2 and between tiles 5 and 6.
+
+The static IR analysis takes each bump as an ideal source at points on the
+M9 straps under its pad, one every 4 um along the pad on each strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Source points
+   * - VDD
+     - 14
+     - 168, 12 a bump on three straps
+   * - VSS
+     - 14
+     - 176, 12 a bump on three straps, and 16 at the two bumps of the
+       column at 181.656 um, which cover four straps
+
+The flow writes this list from the floorplan (``make top-bumps``). The
+figures in the next section hold for these sites. If your bump grid lands
+differently on the block, the static drop must be analysed again with your
+sites.
+
+Power and static drop
+---------------------
+
+These figures are those of top run 10 (commit 6a41bef) and will be replaced
+by those of the next top run. Peak power is the bench run test=peak (all
+eight groups permuting random data every cycle while the router solves a
+prefetched pattern) at TT in func mode. The drop limits are the shares of
+the specification's 3% at 1.25 times peak power, given in the Darningo-PERM
+specification, section Power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Figure
+     - Run 10 (6a41bef)
+     - Limit
+   * - Block power, test=peak, TT
+     - 98.07 mW, with each tile counted at the 10.98 mW of its own run
+     - recorded
+   * - Idle power, test=idle
+     - 3.07 mW, 3.1% of peak
+     - at most 15% of peak
+   * - Static drop, top, func
+     - passes
+     - at most 1.8%
+   * - Static drop, tile, func
+     - passes (tile run 5, b57525c)
+     - at most 0.6%
+   * - Static drop in shift mode, test=shift
+     - top 0.346% at 24.8 mW, tile 0.049%, together 0.395%
+     - within the same shares
+
+What was not run or checked
+---------------------------
+
+The points below are read from the sign-off configuration of both levels,
+the top's last sign-off logs (run 10) and the tile's sign-off record (tile run
+5). The timing and clock misses that sign-off did find are listed in the
+Darningo-PERM readme, section What is open, and are not repeated here.
+
+- DRC was sampled. At the top the deck ran on 148 of the die's 740 windows,
+  drawn by its seed, and the other 592 were not checked. In the tile it ran
+  on 36 of 72 windows. The 212,659 markers at the top (12,055 in the tile)
+  that fall in rules which stock ASAP7 blocks also break were not judged.
+- LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has
+  no LVS deck. No device was extracted. At the top the tiles were traced to
+  their pins and not inside, and the tile's own sign-off traces its wiring in
+  the same way.
+- No antenna check was made, because the kit has no antenna rules.
+- Power leaves out glitch power, because the activity comes from a
+  simulation without cell delays. It counts 1,200 ns of test=peak (1,586.6
+  to 2,786.6 ns), and each tile counts with the figure of its own run rather
+  than with the top's activity.
+- IR drop is static only, with ideal supplies at the bump points at the top
+  and at the tile's 13 M6 supply pins of each net. No dynamic drop, no bump
+  or package resistance and no electromigration were analysed.
+- One set of RC rules serves both the slow and the fast corner, so the
+  wire capacitance is the same at SS and FF (68.18 pF at the top).
+- Sign-off times the top with the tiles' Liberty views, not flat. The
+  project's flat timing across both levels does not pass on run 10.
+- Fanout is not checked, because neither Liberty nor the SDC limits it.
+- core_rst_n and ring_rst_n are timed by set_max_delay alone, with no port
+  budget.
+- Nets with a non-default rule were held to the LEF's spacing, not to that
+  rule's.
+- Equivalence was proved with scan_en low only, and the 20 scan_out ports
+  were not compared. The scan path is covered by the project's shift
+  simulation through every chain of both final netlists.
+- The crossing check is structural. It does not search shift mode, and the
+  top does not see the crossings inside the tiles, which the tile's own
+  check covers. The chain-tail entry (the spine's held_data[1]_reg to
+  scan_out) is listed with a reason and not verified, as is the tile's
+  (ring_write_data[2]_reg).
+- The hand-off views were not written from run 10. On run 9 the port
+  comparison failed on outputs and the read-backs were not run. The IR and
+  hold reports of both modes were not made for runs 9 and 10, and no release
+  sign-off was run, because the block is not signed off.

@@ -38,3 +38,11 @@ $(foreach corner,$(REPORT_CORNERS),$(foreach report,tile_nets clock_insertion, \
 .PHONY: report-tile-nets report-clock-insertion
 report-tile-nets: $(addprefix report-tile-nets-,$(REPORT_CORNERS))
 report-clock-insertion: $(addprefix report-clock-insertion-,$(REPORT_CORNERS))
+
+# Top pins by edge and layer, for the integration notes
+.PHONY: pin-map
+pin-map:
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/pin_map.rst
+	set -o pipefail; openroad -python -no_splash -threads 1 -exit $(REPORT_ROOT)/scripts/handoff/pin_map.py \
+	  --odb $(REPORT_ODB) --out $(REPORT_DIR)/pin_map.rst 2>&1 | tee $(REPORT_DIR)/pin_map.log
