@@ -411,6 +411,31 @@ specification, section Power grid.
      - top 0.346% at 24.8 mW, tile 0.049%, together 0.395%
      - within the same shares
 
+Timing views
+------------
+
+The hand-off holds two Liberty views of the block at each corner (SS, TT and
+FF). The late view (perm_top_slow.lib) gives each output its latest
+clock-to-output, and the early view (perm_top_slow_early.lib) gives it the
+earliest. The two differ only in those arcs, so you must read them as a pair,
+the late view for max and the early view for min:
+
+.. code-block:: tcl
+
+   read_liberty -max perm_top_slow.lib
+   read_liberty -min perm_top_slow_early.lib
+
+Read alone, the late view serves hold checks with the latest clock-to-output
+too. On run 9 that was up to 37.8 ps later than the layout's earliest at SS
+(scan_out[19]), which hides hold violations at the receiving registers. The
+tile's views (perm_tile_slow.lib and perm_tile_slow_early.lib) come in the
+same pairs.
+
+Both views are written from the routed level with its extracted parasitics.
+``make handoff`` times every port from the view pair and from the netlist
+with its SPEF, and fails where the two differ by more than 1% of the port's
+clock period (10 ps at core_clk).
+
 What was not run or checked
 ---------------------------
 

@@ -41,7 +41,8 @@ handoff_odb = $(if $(filter perm_tile,$(1)),$(HANDOFF_TILE_ODB),$(HANDOFF_TOP_OD
 handoff_gds = $(if $(filter perm_tile,$(1)),$(HANDOFF_TILE_GDS),$(HANDOFF_TOP_GDS))
 handoff_chains = $(if $(filter perm_tile,$(1)),$(HANDOFF_TILE_CHAINS),$(HANDOFF_TOP_CHAINS))
 handoff_wires = $(HANDOFF_ROOT)/flow/$(if $(filter perm_tile,$(1)),tile,top)/parasitics.tcl
-handoff_tile_libs_perm_top = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/perm_tile/perm_tile_$(corner).lib)
+handoff_tile_libs_perm_top = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/perm_tile/perm_tile_$(corner).lib \
+  $(HANDOFF_DIR)/perm_tile/perm_tile_$(corner)_early.lib)
 
 .PHONY: handoff handoff-views handoff-check handoff-ports handoff-clean
 
@@ -71,7 +72,8 @@ handoff:
 
 handoff-views: $(foreach level,$(HANDOFF_LEVELS), \
   $(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .lef .v _scan_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib _$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 define handoff_level
 # Copy the database once
@@ -109,7 +111,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(HANDOFF_WORK)/$(1)/$(1).odb $(HANDOF
 	  | tee $(HANDOFF_WORK)/$(1)/scan.log | grep '^scan'
 
 # Read back the abstract and timing views
-$(HANDOFF_WORK)/$(1)/readback_views.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) \
+$(HANDOFF_WORK)/$(1)/readback_views.txt: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib)) \
   $(HANDOFF_SCRIPTS)/readback_views.tcl
 	-$(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_RECORD=$$@ \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/readback_views.tcl > $$@.log 2>&1
@@ -135,7 +138,8 @@ handoff-check-$(1): $(HANDOFF_WORK)/$(1)/readback_views.txt $(HANDOFF_WORK)/$(1)
 	python3 $(HANDOFF_SCRIPTS)/readback_record.py --level $(1) --out $(HANDOFF_DIR)/$(1)/$(1)_readback.txt $$^
 
 # Time the level's ports from its netlist and from its view
-$(HANDOFF_WORK)/$(1)/ports_%.tsv: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _slow.lib _typical.lib _fast.lib _slow.spef) \
+$(HANDOFF_WORK)/$(1)/ports_%.tsv: $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _slow.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib)) \
   $(HANDOFF_SCRIPTS)/port_timing.tcl $$(handoff_tile_libs_$(1))
 	set -o pipefail; $(HANDOFF_ENV) HANDOFF_LEVEL=$(1) HANDOFF_SIDE=$$(word 1,$$(subst _, ,$$*)) \
 	  HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_OUT=$(HANDOFF_WORK)/$(1) \
@@ -169,14 +173,31 @@ $(HANDOFF_DIR)/perm_tile/perm_tile_%.lib: $(HANDOFF_TILE_VIEWS)/perm_tile_%.lib 
 	python3 $(HANDOFF_SCRIPTS)/supply_pins.py --lib $@.tmp
 	mv $@.tmp $@
 
+# Tile clock-to-output, one corner a session
+# The tile flow writes no early view, so the hand-off measures the tile's
+# earliest clock-to-output itself, on the same database and constraints.
+define handoff_tile_outputs
+$(HANDOFF_WORK)/perm_tile/views/perm_tile_$(1)_outputs.txt: $(HANDOFF_WORK)/perm_tile/perm_tile.odb \
+  $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).spef $(HANDOFF_ROOT)/flow/constraints/perm_tile_flow.sdc \
+  $(call handoff_wires,perm_tile) $(HANDOFF_SCRIPTS)/tile_outputs.tcl $(HANDOFF_SCRIPTS)/clock_to_output.tcl
+	mkdir -p $$(@D)
+	set -o pipefail; $(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_OUTPUTS=$$@.tmp HANDOFF_ODB=$(HANDOFF_WORK)/perm_tile/perm_tile.odb \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/perm_tile/perm_tile_$(1).spef HANDOFF_WIRE_SETTINGS=$(call handoff_wires,perm_tile) \
+	  HANDOFF_SOURCE_SDC=$(HANDOFF_ROOT)/flow/constraints/perm_tile_flow.sdc \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/tile_outputs.tcl 2>&1 | tee $$(@D)/outputs_$(1).log | grep '^handoff'
+	mv $$@.tmp $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_tile_outputs,$(corner))))
+
 # Top views, one corner and input slew a session
 # Each corner is joined into setup and hold tables over the input slew, as the
 # tile's views are. A second session at each slew measures the derate of
 # every input, which the join adds to its setup and hold tables.
 define handoff_top_view
-$(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1).lib: $(HANDOFF_WORK)/perm_top/perm_top.odb \
-  $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib \
-  $(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc $(HANDOFF_SCRIPTS)/top_views.tcl
+$(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1).lib $(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1)_outputs.txt &: \
+  $(HANDOFF_WORK)/perm_top/perm_top.odb $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
+  $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib $(HANDOFF_DIR)/perm_tile/perm_tile_$(1)_early.lib \
+  $(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc $(HANDOFF_SCRIPTS)/top_views.tcl $(HANDOFF_SCRIPTS)/clock_to_output.tcl
 	mkdir -p $$(@D)
 	set -o pipefail; $(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(2) HANDOFF_OUT=$$(@D) \
 	  HANDOFF_ODB=$(HANDOFF_WORK)/perm_top/perm_top.odb HANDOFF_SPEF=$(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
@@ -184,8 +205,9 @@ $(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1).lib: $(HANDOFF_WORK)/perm
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/top_views.tcl 2>&1 | tee $$(@D)/views.log | grep '^handoff'
 
 $(HANDOFF_WORK)/perm_top/views/$(1)_$(2)/perm_top_$(1)_ocv.txt: $(HANDOFF_WORK)/perm_top/perm_top.odb \
-  $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib \
-  $(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc $(HANDOFF_SCRIPTS)/top_views.tcl
+  $(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
+  $(HANDOFF_DIR)/perm_tile/perm_tile_$(1).lib $(HANDOFF_DIR)/perm_tile/perm_tile_$(1)_early.lib \
+  $(HANDOFF_ROOT)/flow/constraints/perm_top_flow.sdc $(HANDOFF_SCRIPTS)/top_views.tcl $(HANDOFF_SCRIPTS)/clock_to_output.tcl
 	mkdir -p $$(@D)
 	set -o pipefail; $(HANDOFF_ENV) HANDOFF_DERATES=1 HANDOFF_CORNER=$(1) HANDOFF_SLEW=$(2) HANDOFF_OUT=$$(@D) \
 	  HANDOFF_ODB=$(HANDOFF_WORK)/perm_top/perm_top.odb HANDOFF_SPEF=$(HANDOFF_DIR)/perm_top/perm_top_$(1).spef \
@@ -214,5 +236,20 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_lib,$(corner))))
 
 $(HANDOFF_DIR)/perm_top/perm_top.lef: $(HANDOFF_WORK)/perm_top/views/slow_$(firstword $(HANDOFF_TOP_SLEWS))/perm_top_slow.lib
 	cp $(<D)/perm_top.lef $@
+
+# Early views, for min
+# Each is the late view with every clock-to-output table moved to the
+# output's earliest path. The top's output arcs do not depend on the input
+# slew, so the first slew's session serves.
+handoff_outputs_perm_tile = $(HANDOFF_WORK)/perm_tile/views/perm_tile_$(1)_outputs.txt
+handoff_outputs_perm_top = $(HANDOFF_WORK)/perm_top/views/$(1)_$(firstword $(HANDOFF_TOP_SLEWS))/perm_top_$(1)_outputs.txt
+define handoff_early_view
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_early.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(call handoff_outputs_$(1),$(2)) \
+  $(HANDOFF_SCRIPTS)/early_view.py
+	set -o pipefail; python3 $(HANDOFF_SCRIPTS)/early_view.py --late $$< --outputs $(call handoff_outputs_$(1),$(2)) \
+	  --out $$@.tmp | tee $(HANDOFF_WORK)/$(1)/early_$(2).log
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_early_view,$(level),$(corner)))))
 
 endif

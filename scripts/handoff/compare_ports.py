@@ -50,15 +50,19 @@ def group_of(level, port):
 
 
 def read(path):
+    """The files that the session read, and the slacks of each port"""
     ports = {}
     with open(path) as handle:
+        files = handle.readline().split()
+        if files[:2] != ["#", "read"] or len(files) < 3:
+            sys.exit(f"compare: {path} does not say which files it was timed from")
         header = handle.readline().split()
         if header != ["port", "clock", "direction", "max_slack", "min_slack"]:
             sys.exit(f"compare: {path} has no port table")
         for line in handle:
             port, clock, direction, max_slack, min_slack = line.split()
             ports[port] = (clock, direction, max_slack, min_slack)
-    return ports
+    return files[2:], ports
 
 
 def figures(direction, clock, max_slack, min_slack):
@@ -80,8 +84,14 @@ def main():
     parser.add_argument("--view", required=True, help="port slacks of the timing view")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    netlist = read(args.netlist)
-    view = read(args.view)
+    netlist_files, netlist = read(args.netlist)
+    view_files, view = read(args.view)
+
+    # Require the early view
+    # Without it the timer takes the late view's arcs for min as well, and
+    # every output's earliest clock-to-output would be its latest.
+    if "-min" not in view_files or "-max" not in view_files:
+        sys.exit(f"compare: {args.view} was not timed from a late and an early view ({' '.join(view_files)})")
 
     # Hold every port to its view
     # A positive difference is a view kinder than the netlist.
@@ -125,9 +135,12 @@ def main():
         return "-" if value is None else f"{value:.1f}"
 
     lines = [f"{args.level} timing view against its netlist, {args.corner} corner", "",
-             "Setup and hold in ps, as the view gives them (inputs), and clock to output, latest and",
-             "earliest (outputs). Difference is view minus netlist in slack, so a positive figure is a",
-             f"view kinder than the layout. Tolerance: {TOLERANCE:.0%} of the port's clock period.", ""]
+             f"Netlist: {' '.join(netlist_files)}",
+             f"View: {' '.join(view_files)}", "",
+             "Setup and hold in ps, as the view gives them (inputs), and clock to output, latest from",
+             "the late view and earliest from the early view (outputs). Difference is view minus netlist",
+             "in slack, so a positive figure is a view kinder than the layout. Tolerance: "
+             f"{TOLERANCE:.0%} of the port's clock period.", ""]
     header = ("port group", "clock", "ports", "late netlist", "late view", "worst late diff",
               "early netlist", "early view", "worst early diff", "over")
     rows = []

@@ -13,18 +13,25 @@ proc step {text} {
 }
 
 # Load the level as its netlist or as its view
+# Each timing view is a pair, the late view for max and the early view for
+# min, as the integrator reads it.
 read_corner_cells $corner
 if {$side eq "netlist"} {
+  set read {}
   if {$level eq "perm_top"} {
-    read_liberty $views/perm_tile/perm_tile_$corner.lib
+    read_liberty -max $views/perm_tile/perm_tile_$corner.lib
+    read_liberty -min $views/perm_tile/perm_tile_${corner}_early.lib
+    set read [list -max perm_tile_$corner.lib -min perm_tile_${corner}_early.lib]
   }
   read_verilog $views/$level/$level.v
   link_design $level
   read_spef $views/$level/${level}_$corner.spef
-  set prefix ""
+  lappend read $level.v ${level}_$corner.spef
 } elseif {$side eq "view"} {
   # Wrap one instance of the view, with a port for each of its pins
-  read_liberty $views/$level/${level}_$corner.lib
+  read_liberty -max $views/$level/${level}_$corner.lib
+  read_liberty -min $views/$level/${level}_${corner}_early.lib
+  set read [list -max ${level}_$corner.lib -min ${level}_${corner}_early.lib]
   set cell [lindex [get_lib_cells ${level}_$corner/$level] 0]
   set declarations {}
   set connections {}
@@ -126,6 +133,7 @@ proc slack {port delay} {
 }
 
 set channel [open $out/${level}_${side}_$corner.tsv w]
+puts $channel "# read $read"
 puts $channel "port\tclock\tdirection\tmax_slack\tmin_slack"
 foreach item $inputs {
   lassign $item name clock

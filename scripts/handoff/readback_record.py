@@ -39,10 +39,11 @@ def main():
                      setup.group(1) if setup else "-", hold.group(1) if hold else "-"))
 
     out = [f"{args.level} read-back", "",
-           "The abstract and the three timing views are read into OpenROAD and one instance is",
-           "linked, and the layout is read into KLayout and held to the abstract's outline.",
-           "For each mode and corner, the netlist, that corner's SPEF and that mode's SDC",
-           "are read into OpenSTA with the PDK's cells. Any warning or error on a hand-off file",
+           "The abstract and the late and early timing views of the three corners are read into",
+           "OpenROAD and one instance is linked, and the layout is read into KLayout and held to the",
+           "abstract's outline. For each mode and corner, the netlist, that corner's SPEF and that",
+           "mode's SDC are read into OpenSTA with the PDK's cells (at the top, with the tile's late",
+           "view for max and early view for min). Any warning or error on a hand-off file",
            "fails. Unconstrained endpoints are counted, not failed. The ASAP7 clock gate gives its",
            "falling clock arc a condition, and where a case holds the gate's enable (the clock",
            "controllers in func mode, scan_en in shift mode) plain OpenSTA passes no clock edge and",

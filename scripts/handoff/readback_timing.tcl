@@ -9,13 +9,15 @@ set mend [expr {[info exists ::env(HANDOFF_MEND)] && $::env(HANDOFF_MEND)}]
 set session "$mode $corner[expr {$mend ? { mended} : {}}]"
 source [file dirname [info script]]/record.tcl
 
-# Read the corner's cells and the tile view
+# Read the corner's cells and the tile views
 # A mended session reads the clock gates as flat timing does, to show what
 # the constraints cover once the gate model passes the clock.
 set cells [read_corner_cells $corner $mend $::env(HANDOFF_RECORD).liberty]
 note "cells: [llength $cells] PDK libraries at $corner[expr {$mend ? {, clock gates mended} : {}}]"
 if {$level eq "perm_top"} {
-  checked "liberty perm_tile_$corner.lib" [list read_liberty $views/perm_tile/perm_tile_$corner.lib]
+  checked "liberty perm_tile_$corner.lib (max)" [list read_liberty -max $views/perm_tile/perm_tile_$corner.lib]
+  checked "liberty perm_tile_${corner}_early.lib (min)" \
+    [list read_liberty -min $views/perm_tile/perm_tile_${corner}_early.lib]
 }
 
 # Link the netlist

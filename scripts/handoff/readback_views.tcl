@@ -28,56 +28,58 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# Read each corner's view and hold its pins to the abstract
+# Read each corner's late and early view and hold its pins to the abstract
 foreach corner {slow typical fast} {
-  set file $views/${level}_$corner.lib
-  if {![checked "timing view ${level}_$corner.lib" [list read_liberty $file]]} continue
-  set found [get_lib_cells -quiet ${level}_$corner/$level]
-  if {[llength $found] != 1} {
-    incr faults
-    note "timing view ${level}_$corner.lib: FAIL, no cell $level in library ${level}_$corner"
-    continue
-  }
-  set view_pins [dict create]
-  set ports [[lindex $found 0] liberty_port_iterator]
-  while {[$ports has_next]} {
-    set port [$ports next]
-    set bits [list $port]
-    if {[$port is_bus]} {
-      set bits {}
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        lappend bits [$members next]
+  foreach library [list ${level}_$corner ${level}_${corner}_early] {
+    set file $views/$library.lib
+    if {![checked "timing view $library.lib" [list read_liberty $file]]} continue
+    set found [get_lib_cells -quiet $library/$level]
+    if {[llength $found] != 1} {
+      incr faults
+      note "timing view $library.lib: FAIL, no cell $level in library $library"
+      continue
+    }
+    set view_pins [dict create]
+    set ports [[lindex $found 0] liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      set bits [list $port]
+      if {[$port is_bus]} {
+        set bits {}
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          lappend bits [$members next]
+        }
+        $members finish
       }
-      $members finish
-    }
-    foreach bit $bits {
-      if {[$bit is_pwr_gnd]} {
-        dict set view_pins [get_name $bit] supply
-      } else {
-        dict set view_pins [get_name $bit] [sta::liberty_port_direction $bit]
+      foreach bit $bits {
+        if {[$bit is_pwr_gnd]} {
+          dict set view_pins [get_name $bit] supply
+        } else {
+          dict set view_pins [get_name $bit] [sta::liberty_port_direction $bit]
+        }
       }
     }
-  }
-  $ports finish
-  set differences {}
-  dict for {name direction} $abstract_pins {
-    if {![dict exists $view_pins $name]} {
-      lappend differences "$name missing"
-    } elseif {[dict get $view_pins $name] ne $direction} {
-      lappend differences "$name [dict get $view_pins $name], abstract $direction"
+    $ports finish
+    set differences {}
+    dict for {name direction} $abstract_pins {
+      if {![dict exists $view_pins $name]} {
+        lappend differences "$name missing"
+      } elseif {[dict get $view_pins $name] ne $direction} {
+        lappend differences "$name [dict get $view_pins $name], abstract $direction"
+      }
     }
-  }
-  dict for {name direction} $view_pins {
-    if {![dict exists $abstract_pins $name]} {
-      lappend differences "$name not in the abstract"
+    dict for {name direction} $view_pins {
+      if {![dict exists $abstract_pins $name]} {
+        lappend differences "$name not in the abstract"
+      }
     }
-  }
-  if {[llength $differences]} {
-    incr faults [llength $differences]
-    note "timing view ${level}_$corner.lib: FAIL, pins differ from the abstract: [join [lrange $differences 0 9] {; }]"
-  } else {
-    note "timing view ${level}_$corner.lib: [dict size $view_pins] pins, as in the abstract"
+    if {[llength $differences]} {
+      incr faults [llength $differences]
+      note "timing view $library.lib: FAIL, pins differ from the abstract: [join [lrange $differences 0 9] {; }]"
+    } else {
+      note "timing view $library.lib: [dict size $view_pins] pins, as in the abstract"
+    }
   }
 }
 

@@ -1,16 +1,18 @@
 # Top timing view and abstract, one corner a session
 
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/clock_to_output.tcl
 set corner $::env(HANDOFF_CORNER)
 set slew $::env(HANDOFF_SLEW)
 set out $::env(HANDOFF_OUT)
 set measure [expr {[info exists ::env(HANDOFF_DERATES)] && $::env(HANDOFF_DERATES)}]
 
-# Read the corner's cells and tile view
+# Read the corner's cells and tile views
 # With several corners loaded, a view takes another corner's clock-to-output,
 # so each session reads exactly one.
 read_corner_cells $corner
-read_liberty $::env(HANDOFF_TILE_VIEWS)/perm_tile_$corner.lib
+read_liberty -max $::env(HANDOFF_TILE_VIEWS)/perm_tile_$corner.lib
+read_liberty -min $::env(HANDOFF_TILE_VIEWS)/perm_tile_${corner}_early.lib
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
@@ -50,13 +52,15 @@ set_clock_latency -source 0 [all_clocks]
 set_input_transition $slew [get_ports -filter "direction == input" [lsearch -all -inline -not -regexp \
   [lmap port [all_inputs -no_clocks] { get_full_name $port }] {^(test_mode|scan_en)$}]]
 
-# Write the views
+# Write the views and measure the outputs for the early view
 if {!$measure} {
   write_timing_model -library_name perm_top_$corner $out/perm_top_$corner.lib
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/perm_top.lef
   }
   puts "handoff: perm_top view written for the $corner corner at $slew ps input slew"
+  set count [write_clock_to_output $out/perm_top_${corner}_outputs.txt]
+  puts "handoff: perm_top clock-to-output of $count output arcs measured for the $corner corner"
   exit
 }
 
