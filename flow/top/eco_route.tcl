@@ -62,57 +62,22 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Free the wires of the touched nets and their neighbours
-# Only these nets are routed again, since a full detailed route of the top
-# takes 80 minutes at 14 threads. A new cell can take the access point of a
-# neighbour's pin (the tile's ECO stopped at DRT-1231 when only the touched
-# nets were routed again), so every net of a cell within 2 um of a new cell
-# is routed again too.
-set reach [expr {2 * $dbu}]
-set bucket [expr {10 * $dbu}]
-set near [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  for {set bx [expr {([$box xMin] - $reach) / $bucket}]} {$bx <= ([$box xMax] + $reach) / $bucket} {incr bx} {
-    for {set by [expr {([$box yMin] - $reach) / $bucket}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {
-      dict lappend near "$bx,$by" [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-  }
-}
-set neighbours 0
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} continue
-  set box [$other getBBox]
-  set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
-  if {![dict exists $near $key]} continue
-  set close 0
-  foreach window [dict get $near $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set close 1
-      break
-    }
-  }
-  if {!$close} continue
-  incr neighbours
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] 1
-  }
-}
-puts "ECO route: $neighbours cells next to the new ones"
+# Free the wires of every net
+# Run 9 and run 10 routed only the touched nets and the nets of every cell
+# within 2 um of a new cell again. Run 11's edits stopped that route in its
+# second iteration at DRT-1231 (in_data[35]_reg/SE of the router's target
+# history had no access point, although every new cell sits at a lane port on
+# the die's edge), so the whole top is routed again on the kept global
+# route. That takes about 50 minutes at 14 threads instead of 35.
 set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr rerouted
 }
-puts "ECO route: $rerouted nets to route again"
+puts "ECO route: [dict size $touched] nets touched, $rerouted nets to route again"
 global_route -end_incremental
 set route_args [list -output_drc $results/5_3_clock_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
