@@ -138,10 +138,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_TRIM_LOG)
 	$(TOP_FLOW) do-route
 
 # Set each tile's clock on the routed wires and buffer the hold misses that
-# are left, on the routed, filled top: only the nets whose pins changed and
-# their neighbours' nets are routed again (flow/top/eco_clock.tcl,
-# flow/top/tile_clock.tcl, flow/top/eco_route.tcl). The result is
-# 5_3_clock.odb.
+# are left, on the routed, filled top, then route the top again on its kept
+# global route (flow/top/eco_clock.tcl, flow/top/tile_clock.tcl,
+# flow/top/eco_route.tcl). The result is 5_3_clock.odb.
 TOP_CLOCK_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_3_clock_eco.log
 TOP_CLOCK_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_SDC) \
   PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_3_clock_edits.txt \
