@@ -8,8 +8,7 @@ DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
 specification was written, DR-25 by the four-state simulation, DR-26 to
 DR-28 in the top's layout runs 6 and 7, DR-29 in the hand-off read-back
-of the rebuilt tile, and DR-30 and DR-31 in the top's runs 8 and 9. DR-31
-is not fixed yet.
+of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -299,7 +298,10 @@ Bench runs are named as in the specification, section Names and figures.
        output, 560 ps in the spine and a 147 ps setup value, 24 ps more than
        the period, with every spine cell on it SLVT already.
      - serious
-     - Not fixed. The spine's share must be placed shorter, or the loop
-       retimed by a register in the spine, an RTL change whose effect on
-       latency and interval the bench must show at W = 2, 4 and 8
-     - signoff timing at the top, run 9
+     - The loop's 23 gates are held for global placement on the spine's
+       centre line, midway between the outermost control pins
+       (flow/top/spine_fence.tcl), which bounds every round trip at about
+       294 um of wire instead of 455 um. No RTL change.
+     - signoff timing at the top, runs 9 and 11; at placement the loop's
+       slack went from +14.7 to +83.8 ps, and in run 11 it is no longer
+       among the failing paths

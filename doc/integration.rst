@@ -47,10 +47,10 @@ insertion delay, so that their launching and capturing registers see the same
 edge as the block's port registers. The port registers lie within 50 ps of
 the mean arrival at every corner.
 
-The insertion delay of core_clk on the routed top (run 10, with the sign-off
-extraction, midway between early and late) is given below. The tiles' port
-registers are reached at their core_clk pin arrival plus the insertion of
-the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
+The insertion delay of core_clk on the routed top (run 11, commit 975d13c,
+with the sign-off extraction, midway between early and late) is given below.
+The tiles' port registers are reached at their core_clk pin arrival plus the
+insertion of the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -59,20 +59,20 @@ the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
      - SS
      - FF
    * - The top's own port registers
-     - 685.2 ps
-     - 397.6 ps
+     - 661.9 ps
+     - 384.7 ps
    * - The spine's 27 register groups, means
-     - 648.0 to 697.8 ps
-     - 365.6 to 431.8 ps
+     - 620.0 to 661.9 ps
+     - 356.8 to 398.9 ps
    * - The tiles' registers
-     - 664.7 to 737.8 ps
-     - 381.7 to 439.0 ps
+     - 627.9 to 673.5 ps
+     - 363.2 to 404.1 ps
 
-In this run the tiles' registers spread by 73 ps at SS. Those of u_tile3,
-u_tile6 and u_tile7 arrive about 52 ps after the top's own port registers,
-so the slices at groups 3, 6 and 7 see the latest edge. The block is not
-signed off at these figures (see the README). The insertion of ring_clk and
-of the shift clocks was not measured.
+In this run the tiles' registers spread by 46 ps at SS. Those of u_tile0 and
+u_tile4 arrive about 12 ps after the top's own port registers, and those of
+u_tile1 and u_tile5 about 32 ps before them. The block is not signed off at
+these figures (see the README). The insertion of ring_clk and of the shift
+clocks was not measured.
 
 Resets
 ------

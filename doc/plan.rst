@@ -919,6 +919,16 @@ and the serializer, deserializer and beat registers lie in a band along the
 spine edge. The solver and the banks sit between the index registers and the
 arrays.
 
+In the spine, global placement holds two sets of cells at fixed points and
+frees them before detailed placement. The core clock's gates and muxes sit at
+the spine's centre, under the core_clk pin. The 23 gates of the full-width
+control loop, which lie between every tile's ctl_fw_present and ctl_fw_match
+and every tile's ctl_open and ctl_launch, sit on the spine's centre line
+midway between the outermost of those pins (x = 196.8 um at W = 2). No
+tile's round trip through them is then longer than the one between the two
+end tiles, about 294 um of wire, against 455 um when the placer put them
+beside tile 1.
+
 Power grid
 ----------
 

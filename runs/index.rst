@@ -349,6 +349,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations in the routed stage (33 min)
      - 52,126 um2 design area at route (run 9's), before the 1,717 cells of the routed stage
      - perm_top_route_6.rst, perm_top_signoff_7.txt
+   * - top 11
+     - 975d13c
+     - 2
+     - placed again with the full-width loop's gates held; tree, global and detailed route, tile clocks and hold with every net routed again, SLVT swaps, GDS, full sign-off
+     - -15.9 (sign-off, SS, 8 endpoints); -12.0 at global route (flow)
+     - -81.6 over 8 endpoints (sign-off)
+     - -9.7 (sign-off, FF, 3 endpoints, lane inputs)
+     - 0
+     - 0 after 7 iterations (48 min at 14 threads); 0 after 7 in the routed stage (46 min)
+     - 52,149 um2 design area at route, before the 110 cells of the routed stage
+     - perm_top_route_7.rst, perm_top_signoff_8.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
