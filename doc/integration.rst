@@ -440,13 +440,13 @@ What was not run or checked
 ---------------------------
 
 The points below are read from the sign-off configuration of both levels,
-the top's last sign-off logs (run 10) and the tile's sign-off record (tile run
+the top's last sign-off logs (run 11) and the tile's sign-off record (tile run
 5). The timing and clock misses that sign-off did find are listed in the
 Darningo-PERM readme, section What is open, and are not repeated here.
 
 - DRC was sampled. At the top the deck ran on 148 of the die's 740 windows,
   drawn by its seed, and the other 592 were not checked. In the tile it ran
-  on 36 of 72 windows. The 212,659 markers at the top (12,055 in the tile)
+  on 36 of 72 windows. The 212,797 markers at the top (12,055 in the tile)
   that fall in rules which stock ASAP7 blocks also break were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has
   no LVS deck. No device was extracted. At the top the tiles were traced to
@@ -463,7 +463,7 @@ Darningo-PERM readme, section What is open, and are not repeated here.
 - One set of RC rules serves both the slow and the fast corner, so the
   wire capacitance is the same at SS and FF (68.18 pF at the top).
 - Sign-off times the top with the tiles' Liberty views, not flat. The
-  project's flat timing across both levels does not pass on run 10.
+  project's flat timing across both levels does not pass on run 11.
 - Fanout is not checked, because neither Liberty nor the SDC limits it.
 - core_rst_n and ring_rst_n are timed by set_max_delay alone, with no port
   budget.
@@ -477,7 +477,7 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   check covers. The chain-tail entry (the spine's held_data[1]_reg to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views were not written from run 10. On run 9 the port
-  comparison failed on outputs and the read-backs were not run. The IR and
-  hold reports of both modes were not made for runs 9 and 10, and no release
-  sign-off was run, because the block is not signed off.
+- The hand-off views, the IR and hold reports of both modes and the port
+  comparison were started on run 11 as this was written, and are not
+  recorded here. No release sign-off was run at the top, because the top is
+  not signed off.

@@ -14,14 +14,15 @@ clock generator.
 
 The design is **not signed off**. The tile is: rebuilt from a clean build
 folder as tile run 5, it gave SIGNOFF PASS with 27 checks passed (sign-off at
-b57525c, setup +3.4 ps, hold +3.7 ps). The top was built by one make from
-synthesis on the final tile views (run 9, 0c3c961), with a new stage that
-sets each tile's clock and repairs hold on the routed top. Run 10 is run 9's
-routed top with that stage's revised rule (6a41bef) and ends SIGNOFF OPEN
-with 27 checks passed. It is 28.2 ps short of setup on the full-width control
-loop through the spine and 24.8 ps short of hold at FF on lane inputs into
-u_tile7, and four register clock pins read 99.5 ps of slew at TT. Every miss
-stands in signoff/pending with its figure (see [What is open](#what-is-open)).
+b57525c, setup +3.4 ps, hold +3.7 ps), and the release run of the sign-off
+command passes it with 28 (cd97a72). The top's run 11 (flow files of
+90550e3) holds the gates of the full-width control loop between the tiles'
+control pins, which took the loop's 28.2 ps setup miss of run 10 out of the
+failing paths, and ends SIGNOFF FAIL with 26 checks passed (aee42ba). It is
+15.9 ps short of setup at SS on beat paths from the merge router to the merge
+stage, 9.7 ps short of hold at FF on three lane inputs of u_tile0 and
+u_tile4, and one scan-enable pin reads 0.341 ns of slew against 0.32 ns. Every
+miss stands in signoff/pending with its figure (see [What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -36,35 +37,35 @@ Sign-off figures are the sign-off command's own.
 | Tile routing, LVS, DRC | clean | routing, LVS and DRC pass | b57525c |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | ir passes | b57525c |
 | Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | b57525c, runs/perm_tile_signoff_3.txt |
-| Setup, top, sign-off, SS | 0 ps | -28.2 ps, 3 of 10,307 endpoints (u_tile3/ctl_fw_present through the spine into u_tile7/ctl_open); run 9: -24.0 ps on 20; run 8: -3.0 ps | 6a41bef, runs/perm_top_route_6.rst |
-| Hold, top, sign-off, every mode | 0 ps | -24.8 ps at FF, 94 endpoints, and -12.1 ps at TT, lane inputs into u_tile7 (op_valid[7]); met at SS; run 9: -28.9 ps on 132; run 8: -42.9 ps on 732 | 6a41bef |
-| Slew, top | 0.32 ns | pass (electrical) | 6a41bef |
-| Port registers' clock arrival, top | within 50 ps of the mean | pass | 6a41bef |
-| Register clock pin slew, top, TT | at most 60 ps | 99.5 ps on 4 of 3,465 pins (one leaf net of the merge stage), open in signoff/pending; run 8: pass | 6a41bef |
-| Static IR drop, top | at most 1.8% (its share) | ir passes | 6a41bef |
-| Top routing, LVS | clean | routing and LVS pass | 6a41bef |
-| Top DRC | clean | pass (148 of 740 windows drawn) | 6a41bef |
-| Top power, test=peak, TT | recorded | 98.07 mW for the block (run 8: 97.1 mW) | 6a41bef, runs/signoff.csv |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (52 min at 14 threads, run 9), and 0 after 7 in the routed clock and hold stage (1,717 cells added, 13,796 nets routed again, 33 min); GDS written | 0c3c961, 6a41bef, runs/perm_top_route_6.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN (not signed off), 27 passed; slack and clocks open on their pending rows; run 9: SIGNOFF FAIL, 26 passed | 6a41bef, runs/perm_top_signoff_7.txt |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | b57525c, runs/perm_tile_signoff_3.txt; cd97a72, runs/perm_tile_release_1.txt |
+| Setup, top, sign-off, SS | 0 ps | -15.9 ps, 8 of 10,307 endpoints (the merge router's beat address registers into the merge stage's beat_in_data registers); run 10: -28.2 ps on the full-width loop, now met | 90550e3, runs/perm_top_route_7.rst |
+| Hold, top, sign-off, every mode | 0 ps | -9.7 ps at FF, 3 endpoints, lane inputs into u_tile0 and u_tile4 (op_valid[0]); met at TT and SS; run 10: -24.8 ps on 94 | 90550e3 |
+| Slew, top | 0.32 ns | 0.341 ns at SS on one pin (clone_1_clock_gate_8/SE, 157 um from its driver), electrical fails; run 10: pass | 90550e3 |
+| Port registers' clock arrival, top | within 50 ps of the mean | pass | 90550e3 |
+| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins); the clocks check failed only on the stale pending row, now removed | 90550e3 |
+| Static IR drop, top | at most 1.8% (its share) | ir passes (VDD 0.77%, VSS 0.70% in sign-off's log) | 90550e3 |
+| Top routing, LVS | clean | routing and LVS pass | 90550e3 |
+| Top DRC | clean | pass (148 of 740 windows drawn) | 90550e3 |
+| Top power, test=peak, TT | recorded | 97.69 mW for the block (run 10: 98.07 mW) | 90550e3, runs/signoff.csv |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (48 min at 14 threads), and 0 after 7 in the routed clock and hold stage, which routes every net again (110 cells added, 46 min); GDS written | 90550e3, runs/perm_top_route_7.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (not signed off), 26 passed; failed: electrical (one slew pin) and clocks (its stale pending row); open: slack; run 10: SIGNOFF OPEN, 27 passed | 90550e3, runs/perm_top_signoff_8.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
 | Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
 | Full-width interval | 16 / W = 8 cycles | 8 | bench, b57525c |
 | Mutants, tile | 85% of 30, 70% of 20 control | pass | b57525c |
-| Mutants, top | 85% of 30, 70% of 20 control | pass | 6a41bef |
+| Mutants, top | 85% of 30, 70% of 20 control | pass | 90550e3 |
 | Mutant survivors | killed or proved | 5 of 6 proved equal to the RTL (make formal-mutants); request_seen in the crossing differs, within the interface's delivery bound | b57525c |
-| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | 6a41bef |
+| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | 90550e3 |
 | Tile utilization | 52% | outline at 52%; 56.9% of the core after layout | e72915f, make own-floorplan |
-| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, 6a41bef |
+| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, 90550e3 |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| SLVT share | at most 28% of cells | tile 15.69%, top 8.77%, block 14.56% (make own-slvt) | 6a41bef |
-| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | 6a41bef |
+| SLVT share | at most 28% of cells | tile 15.69%, top 10.03%, block 14.79% (make own-slvt) | 90550e3 |
+| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | 90550e3 |
 | Idle power | at most 15% of peak | 3.07 mW, 3.1% of the 98.07 mW peak | 6a41bef, make own-idle-power |
 | Shift-mode IR drop | within the shares | tile 0.049%, top 0.346% at 24.8 mW, together 0.395% | 6a41bef, make own-shift-ir |
-| Flat timing across levels | 0 ps | func setup -29.7 ps (SS), hold -10.8 ps (SS) and -26.1 ps (FF); shift passes (hold +0.4 ps at FF); run 8: setup -7.1 ps, hold -44.8 ps | 6a41bef, make flat-timing |
+| Flat timing across levels | 0 ps | func setup -15.9 ps (SS, the sign-off path), hold -11.9 ps (FF), met at SS and TT; shift hold -18.3 ps (SS), -16.4 ps (TT), -16.8 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 10: setup -29.7 ps, hold -26.1 ps | 90550e3, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 6a41bef, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | 6a41bef |
 
@@ -99,6 +100,7 @@ Other targets:
 | `make shift-ports` | the structural proof of the tile views' shift-mode false paths |
 | `make flat-timing` | both netlists flat with their SPEF, every mode and corner |
 | `make report-tile-nets`, `report-clock-insertion` | slew on every net at a tile output pin, and core_clk arrival by clock gate, mux or port and at each tile, at SS and FF, in build/reports (set REPORT_ODB and REPORT_DIR for another run) |
+| `make pin-map` | the top's pins by edge and layer, the bit order in a lane and the supply straps, in build/reports/pin_map.rst |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
 | `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF (a late view for max and an early view for min), netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
@@ -131,6 +133,7 @@ pytest, and GNU make.
 - doc/interface.rst: ports, registers and what is seen at them
 - doc/integration.rst: notes for chip integration
 - doc/design_review.rst: the review table
+- doc/release_notes.rst: release 1.0, its verdicts, views, figures and limitations
 - runs/: the run table and a record of each run that decided something
 - signoff/pending: every sign-off item not yet met, with its figure
 
@@ -152,82 +155,82 @@ Closed:
 - The tile is signed off. Tile run 5 rebuilt it from a clean build folder at
   pinned thread counts, and a timing step after the ECO's full route gave
   SIGNOFF PASS with 27 checks passed at b57525c: setup +3.4 ps, hold +3.7 ps
-  (runs/perm_tile_route_2.rst, runs/perm_tile_signoff_3.txt).
-- Top run 9 was built by one make from synthesis to GDS on the final tile
-  views, at 14 threads (flow files of 0c3c961). Its tree and global route
-  read the views with the tile's derate, which run 8's did not.
-- A new stage sets each tile's clock on the routed, extracted top and
-  repairs hold there (make top-clock-eco, DR-30, runs/perm_top_route_6.rst).
-  On run 9 it routed its edits again with 0 violations in 32 minutes, and
-  hold at the lane inputs went from run 8's -42.9 ps at FF on 732 endpoints
-  to -28.9 ps on 132. Run 10 is run 9's routed top with the stage's revised
-  rule (6a41bef), which leaves a tile where no move gives it room: hold
-  -24.8 ps at FF on 94 endpoints, hold at SS met.
-- On run 10, sign-off passes 27 checks, among them routing, LVS, DRC (148
-  of 740 windows), IR, power (98.07 mW), gatesim, equiv, bench, coverage,
-  mutants, crossings, electrical and port-register skew (6a41bef,
-  runs/perm_top_signoff_7.txt). The chain-tail crossing entry names this
-  placement's register (held_data[1]_reg of chain 19).
-- Own checks on run 10 (6a41bef): the scan shift through every chain of both
-  final netlists, the capture pulses on the RTL and both final netlists,
-  SLVT share (block 14.56%), the floorplan check (25 of 25), idle power
-  (3.1% of peak) and the shift-mode drop (top 0.346%) pass; four-state
-  (RTL) passed on run 9 and was not rerun. The floorplan check now follows
-  a lane port through up to ten buffers and counts the routed stage's hold
-  buffers with the flow's own.
-- The top's hand-off views carry the derate at each input, as the tile's
-  do. On run 9 the top's inputs agree with its netlist within 5 ps at SS
-  (698f036, make handoff).
-- `bash .ci/run` on a clean clone of 9fdd91d (later commits change only
-  documents, run records and pending rows): 12 passed, 0 failed.
+  (runs/perm_tile_route_2.rst, runs/perm_tile_signoff_3.txt). `signoff run
+  signoff/perm_tile.toml --release` on the same results gives SIGNOFF PASS
+  with 28 checks passed (cd97a72, runs/perm_tile_release_1.txt).
+- The full-width control loop (DR-31). Its 23 gates are now held for global
+  placement on the spine's centre line between the tiles' control pins, which
+  bounds the loop at about 294 um of wire instead of 455 um. At placement the
+  loop's slack went from +14.7 to +83.8 ps, and in top run 11 (90550e3,
+  runs/perm_top_route_7.rst) it is no longer among the failing paths (run 10:
+  -28.2 ps). The tiles could then move their clocks earlier on the routed top,
+  and hold at the lane inputs went from -24.8 ps on 94 endpoints to -9.7 ps
+  on 3.
+- The register clock pin slew (run 10: 99.5 ps at TT). A far copy of a leaf
+  buffer whose parent net also drives registers is now fed one level higher;
+  the item passes in run 11.
+- On run 11, sign-off passes 26 checks, among them routing, LVS, DRC (148 of
+  740 windows), IR, power (97.69 mW), gatesim, equiv, bench, coverage,
+  mutants, crossings and port-register skew (90550e3,
+  runs/perm_top_signoff_8.txt).
+- Own checks on run 11 (90550e3): SLVT share (block 14.79%), the floorplan
+  check (25 of 25) and the capture pulses on the RTL and both final netlists
+  pass.
+- The hand-off writes an early Liberty view beside each late view, for
+  `read_liberty -min`, and the port comparison reads the pair (3283a09). On
+  the tile and run 10's top, every output now agrees with the netlist within
+  2.2 ps at the tile and 9.2 ps at the top (before: 20.7 and 37.8 ps).
+- The integration notes give the pin map by edge and layer (generated by
+  `make pin-map`), the supply bumps, power and drop, and what was not run or
+  checked (5b85b2b).
 - Mutant survivors: make formal-mutants proves five of the six survivors
   equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
 
 Open:
 
-- Top, in signoff/pending (6a41bef):
-  - setup -28.2 ps at SS on 3 endpoints, the full-width control loop from
-    u_tile3's ctl_fw_present through the spine's AND and OR tree into
-    u_tile7's ctl_open (DR-31). On run 9 the same loop from u_tile3 back
-    into u_tile3 read -24.0 ps: the spine takes about 560 ps on SLVT cells
-    and wire buffers, against the 370 ps that the specification's budget
-    gives it, and a move of a tile's clock trades it against the lane
-    inputs' hold. It needs the spine's share placed shorter or the loop
-    retimed by a register in the spine (an RTL change, with this report as
-    its reason);
-  - hold -24.8 ps at FF on 94 endpoints and -12.1 ps at TT, lane inputs into
-    u_tile7 (op_valid[7]), whose setup runs out before their hold is
-    repaired: u_tile7's op_valid window is 39 ps (setup at SS plus hold at
-    FF), and u_tile7 cannot move earlier without costing the loop above;
-  - register clock pin slew 99.5 ps at TT (at most 60 ps) on four merge
-    registers of one leaf net, whose BUFx8 also drives a far copy of the
-    leaf buffer 147 um away; run 8's tree passed this item.
-- Flat timing (make flat-timing, 6a41bef): setup -29.7 ps at SS on the loop
-  (u_tile3/ctl_fw_present_reg into u_tile7/op_ready_reg), hold -26.1 ps at
-  FF and -10.8 ps at SS (op_index[783] into u_tile6's operand buffer, which
-  sign-off's view-based timing meets). Shift passes at every corner (hold
-  +0.4 ps at FF; run 8 -26.3 ps).
-- Runs 9 and 10 are worse than run 8 before the new stage: the views'
-  higher hold values made the tree's hold repair insert 3,875 buffers (run
-  8: 2,046), and global route ended 30 ps short of setup on the control
-  paths between the tiles and the spine. The tiles' registers should be
-  clocked a little before the spine's mean at the tree already, so that the
-  lane inputs meet hold without buffers, and the loop of DR-31 needs its fix
-  before the next full run.
+- Top, in signoff/pending (run 11, 90550e3):
+  - setup -15.9 ps at SS on 8 endpoints, from the merge router's beat
+    address registers through a 33-buffer net along the spine into the merge
+    stage's beat_in_data registers. Both clock gates' groups are padded to
+    one mean, but their registers spread by about 56 ps each, and this path
+    meets the latest router register and the earliest merge register (115 ps
+    apart at SS). It needs a pad on the merge gate's branch near these
+    registers or the address net split by group, judged on the routed top;
+  - hold -9.7 ps at FF on 3 endpoints, lane inputs of u_tile0 and u_tile4,
+    whose core_clk pins arrive about 65 ps after the other tiles' and which
+    the routed stage could not bring forward without costing setup;
+  - slew 0.341 ns at SS on clone_1_clock_gate_8/SE (at most 0.32 ns), 157 um
+    of unbuffered wire from its driver. The electrical check fails on it,
+    which makes run 11's verdict SIGNOFF FAIL, and it stands in pending since.
+- Flat timing (make flat-timing, 90550e3): setup -15.9 ps at SS (the
+  sign-off path), hold -11.9 ps at FF in func, and hold -18.3 ps at SS in
+  shift on op_index[893] into u_tile7. Sign-off's view-based timing meets the
+  shift paths. The tile's input buffers for op_index[109] and four
+  neighbours were placed 89 to 114 um from their pins, and the views count
+  that pin wire twice, so they are about 15 ps optimistic for hold on those
+  pins. The fix holds the tile's port buffers at their pins, which rebuilds
+  the tile, its views and the top.
+- The routed clock and hold stage now routes every net again (46 minutes
+  instead of 35), because run 11's incremental route of its edits stopped at
+  DRT-1231 on a register pin far from every new cell. The cause was not
+  found. Run 11's stage was finished by running the stage's route command by
+  hand with the make recipe's environment, on the edits that its first
+  command wrote.
+- A full `make signoff` from a clean checkout has not been run: the top was
+  placed again from run 9's synthesis and floorplan in build/, and the tile
+  is tile run 5's.
+- Hand-off on run 11: make handoff and make ir-hold-reports were started on
+  run 11's databases at the end of this stop and their results are not
+  recorded here. The tile's port comparison still fails on op_index[109] and
+  four neighbours (10.2 to 15.6 ps, the double-counted pin wire above), and
+  on run 10 the top's latest clock-to-output of scan_out[16] to [18] was 10.2
+  to 10.7 ps later in the view than in the netlist at SS (pessimistic), which
+  was not traced. doc/release_notes.rst is written as not signed off, and no
+  `signoff run --release` was made at the top.
 - Tile-net report (make report-tile-nets, run 8): seven nets behind pin or
   port buffers read above 90% of the 0.32 ns slew limit in the report, which
   sign-off's slew check does not list. The difference was not traced.
-- Hand-off (make handoff on run 9, at 0c3c961 with the top views of
-  698f036): the views of both levels were written. The views' earliest
-  clock-to-output is still the latest delay, up to 16.0 ps kinder than the
-  netlist on the top's lane outputs and 37.8 ps on scan_out[19] at SS, so
-  the port comparison fails on outputs at both levels, and make stopped
-  there: the read-backs were not run on runs 9 and 10 (on run 8 every view
-  was read back without error), and make handoff was not run on run 10.
-  doc/release_notes.rst is not written, and no `signoff run --release` was
-  made, because the top is not signed off. The IR and hold reports (make
-  ir-hold-reports) were not run on runs 9 and 10.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
