@@ -233,7 +233,8 @@ across the die.
 
 The three tables below are generated. They were written by
 scripts/handoff/pin_map.py from the final database of top run 10 (commit
-6a41bef), and you should not edit them by hand. To write them again from a
+6a41bef), and the final database of run 11 (90550e3) gives the same tables.
+You should not edit them by hand. To write them again from a
 routed or placed top, run ``make pin-map`` (set REPORT_ODB for a database
 other than the build's final top), which puts them in
 build/reports/pin_map.rst. The pins come from the top's pin placement step,
@@ -381,11 +382,11 @@ sites.
 Power and static drop
 ---------------------
 
-These figures are those of top run 10 (commit 6a41bef) and will be replaced
-by those of the next top run. Peak power is the bench run test=peak (all
-eight groups permuting random data every cycle while the router solves a
-prefetched pattern) at TT in func mode. The drop limits are the shares of
-the specification's 3% at 1.25 times peak power, given in the Darningo-PERM
+These figures are those of top run 11 (commit 90550e3) unless a row names
+another run. Peak power is the bench run test=peak (all eight groups
+permuting random data every cycle while the router solves a prefetched
+pattern) at TT in func mode. The drop limits are the shares of the
+specification's 3% at 1.25 times peak power, given in the Darningo-PERM
 specification, section Power grid.
 
 .. list-table::
@@ -393,22 +394,22 @@ specification, section Power grid.
    :widths: 34 36 30
 
    * - Figure
-     - Run 10 (6a41bef)
+     - Measured
      - Limit
    * - Block power, test=peak, TT
-     - 98.07 mW, with each tile counted at the 10.98 mW of its own run
+     - 97.69 mW, with each tile counted at the 10.98 mW of its own run
      - recorded
    * - Idle power, test=idle
-     - 3.07 mW, 3.1% of peak
+     - 3.04 mW, 3.1% of peak
      - at most 15% of peak
    * - Static drop, top, func
-     - passes
+     - VDD 0.77%, VSS 0.70%
      - at most 1.8%
    * - Static drop, tile, func
      - passes (tile run 5, b57525c)
      - at most 0.6%
    * - Static drop in shift mode, test=shift
-     - top 0.346% at 24.8 mW, tile 0.049%, together 0.395%
+     - top 0.346% at 24.8 mW, tile 0.049%, together 0.395% (run 10, 6a41bef)
      - within the same shares
 
 Timing views

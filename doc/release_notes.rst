@@ -34,7 +34,8 @@ The top misses three items, each listed with its figure in signoff/pending:
 
 - setup -15.9 ps at SS on 8 endpoints, beat paths from the merge router's
   address registers into the merge stage's input registers;
-- hold -9.7 ps at FF on 3 lane inputs of u_tile0 and u_tile4;
+- hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
+  u_tile0 and u_tile4;
 - slew 0.341 ns at SS, against 0.32 ns, on the scan-enable pin of one clock
   gate.
 
@@ -44,7 +45,10 @@ items open.
 Building the release
 --------------------
 
-Every result is rebuilt by make from the committed files. You need the tools
+Every result can be rebuilt by make from the committed files. The release
+build itself was not made in one run: top run 11 was placed from an earlier
+synthesis and floorplan, and one command of its routed clock stage was run
+by hand with the make recipe's environment. You need the tools
 that the README lists, the sign-off command among them. On a machine with 15
 cores and 48 GB of memory the top alone takes about three and a half hours
 from placement to GDS, and its sign-off about 40 minutes.
@@ -106,7 +110,7 @@ build/handoff/perm_tile and build/handoff/perm_top.
 Figures
 -------
 
-The figures below are at SLICE_WIDTH = 2, at the specification's corners,
+The figures below are at SLICE_WIDTH = 2, at the SS, TT and FF corners,
 and come from the sign-off command unless a make target is named. The README
 gives the full table with the commit of each figure.
 
@@ -159,9 +163,11 @@ Known limitations
   hold there. Time the block flat, or add that margin on those pins, until
   the tile is rebuilt with its port buffers at the pins.
 - The hand-off's port comparison fails at the tile on the same five inputs
-  (10.2 to 15.6 ps against a 10 ps tolerance). Every other port of both
-  levels agreed within the tolerance on the views of run 10 and the tile; the
-  views of run 11 were being written when these notes were committed.
+  (10.2 to 15.6 ps against a 10 ps tolerance). On run 10's top the latest
+  clock-to-output of scan_out[16] to [18] was 10.2 to 10.7 ps later in the
+  view than in the netlist at SS, which is pessimistic and was not traced.
+  Every other port of both levels agreed within the tolerance. The views of
+  run 11 were being written when these notes were committed.
 - DRC is sampled, LVS traces metal to the cells' pins without device
   extraction, IR drop is static with ideal supplies, and power leaves out
   glitch power. The integration notes list these in full, in the section

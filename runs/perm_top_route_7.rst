@@ -5,8 +5,11 @@ Run 10 (perm_top_route_6.rst) ended SIGNOFF OPEN on 28.2 ps of setup at SS
 on the full-width control loop (DR-31), on 24.8 ps of hold at FF on the lane
 inputs into u_tile7, and on 99.5 ps of clock pin slew at TT on one leaf net of
 the merge stage. Run 11 is placed again from run 9's synthesis and floorplan
-with the flow files of 975d13c, and built from there by make to GDS at 14
-threads on the final tile views.
+with the flow files of 975d13c and built from there by make to GDS at 14
+threads on the final tile views. Its routed clock and hold stage was
+finished with eco_route.tcl of 90550e3, as told below. Run 10 was run 9's
+routed top with a revised clock stage, so the tables compare run 11 with
+run 9 up to the detailed route.
 
 Cause
 -----
@@ -14,10 +17,11 @@ Cause
 The loop leaves a tile at ctl_fw_present or ctl_fw_match, passes the spine's
 AND and OR tree of all eight tiles and enters every tile again at ctl_open
 and ctl_launch in the same cycle. Run 9's placer put that tree at x = 100 um,
-beside u_tile1, because the spine control's other logic pulls it west. The
+beside u_tile1, because the spine control's other logic pulls it west, and run 10 kept that placement. The
 loop from u_tile3 (pin at x = 344 um) ran 240 um to the tree and 215 um back
 to u_tile7 (pin at x = 320 um), about 320 ps of SLVT wire buffers out of the
-spine's 551 ps, against 370 ps in the budget. No move of a tile's clock can
+551 ps that the path spent in the spine, against the 370 ps that the budget
+gives the spine. No move of a tile's clock can
 help a path that leaves and enters the same tile.
 
 The clock pin slew came from a far copy of a leaf buffer. The tree's wire
@@ -88,11 +92,14 @@ access point, although every new cell sits at a lane port on the die's edge.
 The cause was not found. eco_route.tcl now frees every signal net and routes
 the whole top again on the kept global route (90550e3), and the stage's
 second command was run by hand with the same environment as the make recipe,
-on the edits that its first command had written. The make rule then took the
-log as made and went on to the SLVT swaps and GDS.
+on the edits that its first command had written. With the stage's log in
+place, make treated the stage as done and went on to the SLVT swaps and GDS.
 
-The tile clock step on the routed top (ps, midway between early and late)::
+The tile clock step on the routed top (ps, midway between early and late;
+room is the worst pin's setup slack at SS after the move, less the 8 ps guard
+and the setup that its hold repair costs)::
 
+   Tile clock: tile     chain   now_ss   now_ff  cells  move_ss  move_ff short_ps  worst pin after the move
    Tile clock: a padding cell adds 29.4 ps at SS and 17.6 ps at FF (mean of 12)
    Tile clock: u_tile0      3    348.9    213.5     -2    -50.5    -29.8      480  room -7.3 ps at op_valid (setup 52.8, hold -21.0)
    Tile clock: u_tile1      3    279.8    158.6     -1    -26.4    -15.5        4  room 0.5 ps at ctl_open (setup 8.5, hold 179.3)
@@ -105,8 +112,9 @@ The tile clock step on the routed top (ps, midway between early and late)::
 
 Every tile except u_tile2 and u_tile3 moved earlier, which the loop now
 allows. u_tile0 and u_tile4 arrive about 65 ps later than the other tiles
-and still have no count with room: their op_valid pins lack 21.0 and 14.7 ps
-of hold after the move.
+and no padding count leaves them room: the step's estimate left their
+op_valid pins 21.0 and 14.7 ps short of hold after the move, which the hold
+repair brought to -9.7 ps at FF in sign-off.
 
 Sign-off
 --------
@@ -134,7 +142,8 @@ command's lines are in perm_top_signoff_8.txt)::
        u_tile0; met at TT and SS
    * - Register clock pin slew at TT (60 ps)
      - 99.5 ps on 4 pins
-     - pass; the item failed only on its stale pending row
+     - pass; the check failed only because the item's row was still in
+       signoff/pending
    * - Slew (electrical, 0.32 ns)
      - pass
      - 0.341 ns at SS on clone_1_clock_gate_8/SE, 157 um from its driver
@@ -148,15 +157,16 @@ command's lines are in perm_top_signoff_8.txt)::
 
 The setup miss has moved to the paths from the router's beat address
 registers to the merge stage's beat input registers. The address net runs
-through 33 SLVT wire buffers along the spine (about 610 ps), and the merge
-register's clock arrives 115 ps before the router register's at SS: both
-groups were padded to one mean, but the router gate's registers spread from
-626 to 683 ps and the merge gate's from 599 to 654 ps (make
-report-clock-insertion, midway between early and late), and this path joins
-the latest of one to the earliest of the other. The hold misses are the lane
-inputs of u_tile0 and u_tile4, the two tiles whose core_clk pins the routed
-stage could not bring forward. The slew miss is a clock gate clone on the
-scan-enable net whose driver the ECO swapped to SLVT without enough effect.
+through 33 SLVT wire buffers along the spine (about 610 ps). With the late
+and early derates at SS, the merge register's clock arrives 115 ps before
+the router register's. Both gates' groups were padded to one mean, but their
+registers spread widely (make report-clock-insertion, SS, midway between
+early and late: the router gate's from 626 to 683 ps, the merge gate's from
+599 to 654 ps), and this path joins the latest of one to the earliest of the
+other. The hold misses are the op_valid and op_index inputs of u_tile0 and
+u_tile4, the two tiles whose core_clk pins the routed stage could not bring
+forward. The slew miss is a clock gate clone on the scan-enable net, whose
+driver the ECO swapped to SLVT without enough effect.
 
 Flat timing (make flat-timing, same SPEF) gives the same setup figure, hold
 -11.9 ps at FF in func, and hold -18.3 ps at SS in shift on op_index[893]

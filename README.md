@@ -12,17 +12,18 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not signed off**. The tile is: rebuilt from a clean build
-folder as tile run 5, it gave SIGNOFF PASS with 27 checks passed (sign-off at
-b57525c, setup +3.4 ps, hold +3.7 ps), and the release run of the sign-off
-command passes it with 28 (cd97a72). The top's run 11 (flow files of
+The design is **not signed off**. The tile is signed off. Tile run 5, built
+from a clean build folder, gave SIGNOFF PASS with 27 checks passed at b57525c
+(setup +3.4 ps, hold +3.7 ps), and the release run of the sign-off command
+passes it with 28 (cd97a72). The top is not. Top run 11 (flow files of
 90550e3) holds the gates of the full-width control loop between the tiles'
-control pins, which took the loop's 28.2 ps setup miss of run 10 out of the
-failing paths, and ends SIGNOFF FAIL with 26 checks passed (aee42ba). It is
-15.9 ps short of setup at SS on beat paths from the merge router to the merge
-stage, 9.7 ps short of hold at FF on three lane inputs of u_tile0 and
-u_tile4, and one scan-enable pin reads 0.341 ns of slew against 0.32 ns. Every
-miss stands in signoff/pending with its figure (see [What is open](#what-is-open)).
+control pins, which removes run 10's 28.2 ps setup miss on that loop. Its
+sign-off at 3e88800 ends SIGNOFF FAIL with 26 checks passed. Setup misses by
+15.9 ps at SS on beat paths from the merge router to the merge stage, hold
+misses by 9.7 ps at FF on the op_valid and op_index inputs of u_tile0 and
+u_tile4, and one scan-enable pin reads 0.341 ns of slew against 0.32 ns.
+Every miss stands in signoff/pending with its figure (see
+[What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -39,10 +40,10 @@ Sign-off figures are the sign-off command's own.
 | Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | b57525c, runs/perm_tile_signoff_3.txt; cd97a72, runs/perm_tile_release_1.txt |
 | Setup, top, sign-off, SS | 0 ps | -15.9 ps, 8 of 10,307 endpoints (the merge router's beat address registers into the merge stage's beat_in_data registers); run 10: -28.2 ps on the full-width loop, now met | 90550e3, runs/perm_top_route_7.rst |
-| Hold, top, sign-off, every mode | 0 ps | -9.7 ps at FF, 3 endpoints, lane inputs into u_tile0 and u_tile4 (op_valid[0]); met at TT and SS; run 10: -24.8 ps on 94 | 90550e3 |
+| Hold, top, sign-off, every mode | 0 ps | -9.7 ps at FF, 3 endpoints, the op_valid and op_index inputs of u_tile0 and u_tile4 (worst op_valid[0]); met at TT and SS; run 10: -24.8 ps on 94 | 90550e3 |
 | Slew, top | 0.32 ns | 0.341 ns at SS on one pin (clone_1_clock_gate_8/SE, 157 um from its driver), electrical fails; run 10: pass | 90550e3 |
 | Port registers' clock arrival, top | within 50 ps of the mean | pass | 90550e3 |
-| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins); the clocks check failed only on the stale pending row, now removed | 90550e3 |
+| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins); the clocks check failed only because the item's row was still in signoff/pending after it passed, and the row is now removed | 90550e3 |
 | Static IR drop, top | at most 1.8% (its share) | ir passes (VDD 0.77%, VSS 0.70% in sign-off's log) | 90550e3 |
 | Top routing, LVS | clean | routing and LVS pass | 90550e3 |
 | Top DRC | clean | pass (148 of 740 windows drawn) | 90550e3 |
@@ -63,11 +64,11 @@ Sign-off figures are the sign-off command's own.
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
 | SLVT share | at most 28% of cells | tile 15.69%, top 10.03%, block 14.79% (make own-slvt) | 90550e3 |
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | 90550e3 |
-| Idle power | at most 15% of peak | 3.07 mW, 3.1% of the 98.07 mW peak | 6a41bef, make own-idle-power |
+| Idle power | at most 15% of peak | 3.04 mW, 3.1% of the 97.69 mW peak | 90550e3, make own-idle-power |
 | Shift-mode IR drop | within the shares | tile 0.049%, top 0.346% at 24.8 mW, together 0.395% | 6a41bef, make own-shift-ir |
 | Flat timing across levels | 0 ps | func setup -15.9 ps (SS, the sign-off path), hold -11.9 ps (FF), met at SS and TT; shift hold -18.3 ps (SS), -16.4 ps (TT), -16.8 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 10: setup -29.7 ps, hold -26.1 ps | 90550e3, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 6a41bef, make scan-shift-final |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL); capture pulses pass on the RTL and the final tile and top netlists | 6a41bef |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 90550e3, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, 0c3c961, not rerun since); capture pulses pass on the RTL and the final tile and top netlists (90550e3) | 0c3c961, 90550e3 |
 
 ## Using this repository
 
@@ -173,13 +174,17 @@ Closed:
   740 windows), IR, power (97.69 mW), gatesim, equiv, bench, coverage,
   mutants, crossings and port-register skew (90550e3,
   runs/perm_top_signoff_8.txt).
-- Own checks on run 11 (90550e3): SLVT share (block 14.79%), the floorplan
-  check (25 of 25) and the capture pulses on the RTL and both final netlists
-  pass.
+- Own checks on run 11 (90550e3): the scan shift through every chain of both
+  final netlists, the capture pulses on the RTL and both final netlists, SLVT
+  share (block 14.79%), the floorplan check (25 of 25) and idle power (3.1%
+  of peak) pass.
+- `bash .ci/run` on a clean clone of aee42ba (later commits change only
+  documents): 12 passed, 0 failed.
 - The hand-off writes an early Liberty view beside each late view, for
   `read_liberty -min`, and the port comparison reads the pair (3283a09). On
   the tile and run 10's top, every output now agrees with the netlist within
-  2.2 ps at the tile and 9.2 ps at the top (before: 20.7 and 37.8 ps).
+  2.2 ps at the tile and 9.2 ps at the top (before the change, up to 20.7 ps
+  at the tile and 37.8 ps on run 9's top).
 - The integration notes give the pin map by edge and layer (generated by
   `make pin-map`), the supply bumps, power and drop, and what was not run or
   checked (5b85b2b).
@@ -195,14 +200,16 @@ Open:
     stage's beat_in_data registers. Both clock gates' groups are padded to
     one mean, but their registers spread by about 56 ps each, and this path
     meets the latest router register and the earliest merge register (115 ps
-    apart at SS). It needs a pad on the merge gate's branch near these
+    apart at SS with the late and early derates). It needs a pad on the merge gate's branch near these
     registers or the address net split by group, judged on the routed top;
-  - hold -9.7 ps at FF on 3 endpoints, lane inputs of u_tile0 and u_tile4,
+  - hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
+    u_tile0 and u_tile4,
     whose core_clk pins arrive about 65 ps after the other tiles' and which
     the routed stage could not bring forward without costing setup;
   - slew 0.341 ns at SS on clone_1_clock_gate_8/SE (at most 0.32 ns), 157 um
-    of unbuffered wire from its driver. The electrical check fails on it,
-    which makes run 11's verdict SIGNOFF FAIL, and it stands in pending since.
+    of unbuffered wire from its driver. The electrical check failed on it,
+    and with the clocks check's stale row this made run 11's verdict SIGNOFF
+    FAIL. The item is now listed in signoff/pending.
 - Flat timing (make flat-timing, 90550e3): setup -15.9 ps at SS (the
   sign-off path), hold -11.9 ps at FF in func, and hold -18.3 ps at SS in
   shift on op_index[893] into u_tile7. Sign-off's view-based timing meets the
@@ -212,8 +219,8 @@ Open:
   pins. The fix holds the tile's port buffers at their pins, which rebuilds
   the tile, its views and the top.
 - The routed clock and hold stage now routes every net again (46 minutes
-  instead of 35), because run 11's incremental route of its edits stopped at
-  DRT-1231 on a register pin far from every new cell. The cause was not
+  on run 11, against 33 on run 10), because run 11's incremental route of
+  its edits stopped at DRT-1231 on a register pin far from every new cell. The cause was not
   found. Run 11's stage was finished by running the stage's route command by
   hand with the make recipe's environment, on the edits that its first
   command wrote.
