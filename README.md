@@ -167,9 +167,9 @@ Closed:
   -28.2 ps). The tiles could then move their clocks earlier on the routed top,
   and hold at the lane inputs went from -24.8 ps on 94 endpoints to -9.7 ps
   on 3.
-- The register clock pin slew (run 10: 99.5 ps at TT). A far copy of a leaf
-  buffer whose parent net also drives registers is now fed one level higher;
-  the item passes in run 11.
+- The register clock pin slew (run 10: 99.5 ps at TT). post_cts.tcl now
+  feeds a distant copy of a leaf buffer from one level higher in the tree
+  when its parent net also drives registers. The item passes in run 11.
 - On run 11, sign-off passes 26 checks, among them routing, LVS, DRC (148 of
   740 windows), IR, power (97.69 mW), gatesim, equiv, bench, coverage,
   mutants, crossings and port-register skew (90550e3,
@@ -199,13 +199,14 @@ Open:
     address registers through a 33-buffer net along the spine into the merge
     stage's beat_in_data registers. Both clock gates' groups are padded to
     one mean, but their registers spread by about 56 ps each, and this path
-    meets the latest router register and the earliest merge register (115 ps
-    apart at SS with the late and early derates). It needs a pad on the merge gate's branch near these
-    registers or the address net split by group, judged on the routed top;
+    meets the latest router register and the earliest merge register (115
+    ps apart at SS with the late and early derates). It needs a pad on the
+    merge gate's branch near these registers or the address net split by
+    group, judged on the routed top;
   - hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
-    u_tile0 and u_tile4,
-    whose core_clk pins arrive about 65 ps after the other tiles' and which
-    the routed stage could not bring forward without costing setup;
+    u_tile0 and u_tile4, whose core_clk pins arrive about 65 ps after the
+    other tiles' and which the routed stage could not bring forward without
+    costing setup;
   - slew 0.341 ns at SS on clone_1_clock_gate_8/SE (at most 0.32 ns), 157 um
     of unbuffered wire from its driver. The electrical check failed on it,
     and with the clocks check's stale row this made run 11's verdict SIGNOFF
@@ -220,8 +221,8 @@ Open:
   the tile, its views and the top.
 - The routed clock and hold stage now routes every net again (46 minutes
   on run 11, against 33 on run 10), because run 11's incremental route of
-  its edits stopped at DRT-1231 on a register pin far from every new cell. The cause was not
-  found. Run 11's stage was finished by running the stage's route command by
+  its edits stopped at DRT-1231 on a register pin far from every new cell.
+  The cause was not found. Run 11's stage was finished by running the stage's route command by
   hand with the make recipe's environment, on the edits that its first
   command wrote.
 - A full `make signoff` from a clean checkout has not been run: the top was
