@@ -449,11 +449,11 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   drawn by its seed, and the other 592 were not checked. In the tile it ran
   on 36 of 72 windows. The 212,797 markers at the top (12,055 in the tile)
   that fall in rules which stock ASAP7 blocks also break were not judged.
-- LVS traced the GDS's metal and vias to the cells' pins, because ASAP7 has
-  no LVS deck. No device was extracted. At the top the tiles were traced to
-  their pins and not inside, and the tile's own sign-off traces its wiring in
-  the same way.
-- No antenna check was made, because the kit has no antenna rules.
+- LVS traced the GDS's metal and vias to the cells' pins, because the ASAP7
+  kit that the flow installs has no LVS deck. No device was extracted. At the
+  top the tiles were traced to their pins and not inside, and the tile's own
+  sign-off traces its wiring in the same way.
+- No antenna check was made, because that kit has no antenna rules.
 - Power leaves out glitch power, because the activity comes from a
   simulation without cell delays. It counts 1,200 ns of test=peak (1,586.6
   to 2,786.6 ns), and each tile counts with the figure of its own run rather
