@@ -166,8 +166,9 @@ Known limitations
   (10.2 to 15.6 ps against a 10 ps tolerance). On run 10's top the latest
   clock-to-output of scan_out[16] to [18] was 10.2 to 10.7 ps later in the
   view than in the netlist at SS, which is pessimistic and was not traced.
-  Every other port of both levels agreed within the tolerance. The views of
-  run 11 were being written when these notes were committed.
+  On run 11's top the same three ports read 10.2 to 10.6 ps at SS, and
+  every other port of both levels agrees within the tolerance. Every view
+  was read back without error (runs/handoff_1.rst).
 - DRC is sampled, LVS traces metal to the cells' pins without device
   extraction, IR drop is static with ideal supplies, and power leaves out
   glitch power. The integration notes list these in full, in the section

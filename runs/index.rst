@@ -364,3 +364,5 @@ violations. A record of each run that decided something is beside this table.
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
 still falling (8,616 after iteration 0). No routed database or GDS exists yet.
+
+The hand-off on top run 11 and tile run 5 is recorded in handoff_1.rst.

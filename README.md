@@ -228,14 +228,17 @@ Open:
 - A full `make signoff` from a clean checkout has not been run: the top was
   placed again from run 9's synthesis and floorplan in build/, and the tile
   is tile run 5's.
-- Hand-off on run 11: make handoff and make ir-hold-reports were started on
-  run 11's databases at the end of this stop and their results are not
-  recorded here. The tile's port comparison still fails on op_index[109] and
-  four neighbours (10.2 to 15.6 ps, the double-counted pin wire above), and
-  on run 10 the top's latest clock-to-output of scan_out[16] to [18] was 10.2
-  to 10.7 ps later in the view than in the netlist at SS (pessimistic), which
-  was not traced. doc/release_notes.rst is written as not signed off, and no
-  `signoff run --release` was made at the top.
+- Hand-off on run 11 (make handoff at 889e42c, runs/handoff_1.rst): both
+  levels' views were written and every read-back session passed, but the
+  port comparison fails. At the tile, op_index[109] and four neighbours
+  differ by 10.2 to 15.6 ps (the double-counted pin wire above). At the top
+  at SS, the latest clock-to-output of scan_out[16] to [18] is 10.2 to 10.6
+  ps later in the view than in the netlist (pessimistic, not traced), and TT
+  and FF pass. The IR and hold reports (make ir-hold-reports) were still
+  running when this note was written: func drop at 1.25 times peak 0.464%
+  (tile) and 0.811% (top) at SS, 0.500% (tile) at FF. doc/release_notes.rst
+  is written as not signed off, and no `signoff run --release` was made at
+  the top.
 - Tile-net report (make report-tile-nets, run 8): seven nets behind pin or
   port buffers read above 90% of the 0.32 ns slew limit in the report, which
   sign-off's slew check does not list. The difference was not traced.
