@@ -409,7 +409,7 @@ specification, section Power grid.
      - passes (tile run 5, b57525c)
      - at most 0.6%
    * - Static drop in shift mode, test=shift
-     - top 0.346% at 24.8 mW, tile 0.049%, together 0.395% (run 10, 6a41bef)
+     - top 0.435% at 24.7 mW, tile 0.049%, together 0.484%
      - within the same shares
 
 Timing views

@@ -65,7 +65,7 @@ Sign-off figures are the sign-off command's own.
 | SLVT share | at most 28% of cells | tile 15.69%, top 10.03%, block 14.79% (make own-slvt) | 90550e3 |
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | 90550e3 |
 | Idle power | at most 15% of peak | 3.04 mW, 3.1% of the 97.69 mW peak | 90550e3, make own-idle-power |
-| Shift-mode IR drop | within the shares | tile 0.049%, top 0.346% at 24.8 mW, together 0.395% | 6a41bef, make own-shift-ir |
+| Shift-mode IR drop | within the shares | tile 0.049%, top 0.435% at 24.7 mW, together 0.484% | 90550e3, make own-shift-ir |
 | Flat timing across levels | 0 ps | func setup -15.9 ps (SS, the sign-off path), hold -11.9 ps (FF), met at SS and TT; shift hold -18.3 ps (SS), -16.4 ps (TT), -16.8 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 10: setup -29.7 ps, hold -26.1 ps | 90550e3, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 90550e3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, 0c3c961, not rerun since); capture pulses pass on the RTL and the final tile and top netlists (90550e3) | 0c3c961, 90550e3 |
@@ -176,8 +176,8 @@ Closed:
   runs/perm_top_signoff_8.txt).
 - Own checks on run 11 (90550e3): the scan shift through every chain of both
   final netlists, the capture pulses on the RTL and both final netlists, SLVT
-  share (block 14.79%), the floorplan check (25 of 25) and idle power (3.1%
-  of peak) pass.
+  share (block 14.79%), the floorplan check (25 of 25), idle power (3.1%
+  of peak) and the shift-mode drop (top 0.435%) pass.
 - `bash .ci/run` on a clean clone of aee42ba (later commits change only
   documents): 12 passed, 0 failed.
 - The hand-off writes an early Liberty view beside each late view, for
@@ -239,9 +239,12 @@ Open:
   (tile) and 0.811% (top) at SS, 0.500% (tile) at FF. doc/release_notes.rst
   is written as not signed off, and no `signoff run --release` was made at
   the top.
-- Tile-net report (make report-tile-nets, run 8): seven nets behind pin or
-  port buffers read above 90% of the 0.32 ns slew limit in the report, which
-  sign-off's slew check does not list. The difference was not traced.
+- Tile-net report (make report-tile-nets, run 11): four nets read above 90%
+  of the 0.32 ns slew limit at SS in the report, which sign-off's slew check
+  does not list. Three are the scan_out port nets behind their output
+  buffers (up to 0.652 ns over 384 um to scan_out[15]) and one is a ring net
+  between neighbouring tiles (0.294 ns over 164 um, u_tile5 to u_tile4). The
+  difference from sign-off was not traced (run 8: seven nets).
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
