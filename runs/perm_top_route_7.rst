@@ -111,7 +111,7 @@ and the setup that its hold repair costs)::
    Tile clock: u_tile7      2    313.1    188.9     -1    -27.4    -16.1      361  room 8.4 ps at op_valid (setup 59.2, hold -15.8)
 
 Every tile except u_tile2 and u_tile3 moved earlier, which the loop now
-allows. u_tile0 and u_tile4 arrive about 65 ps later than the other tiles
+allows. u_tile0 and u_tile4 arrived 36 to 70 ps later than the other tiles
 and no padding count leaves them room: the step's estimate left their
 op_valid pins 21.0 and 14.7 ps short of hold after the move, which the hold
 repair brought to -9.7 ps at FF in sign-off.

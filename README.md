@@ -204,9 +204,9 @@ Open:
     merge gate's branch near these registers or the address net split by
     group, judged on the routed top;
   - hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
-    u_tile0 and u_tile4, whose core_clk pins arrive about 65 ps after the
-    other tiles' and which the routed stage could not bring forward without
-    costing setup;
+    u_tile0 and u_tile4, whose core_clk pins still arrive latest (301 to 303
+    ps at SS against 257 to 290 ps) after the routed stage moved them 50 ps
+    earlier, as far as their setup allowed;
   - slew 0.341 ns at SS on clone_1_clock_gate_8/SE (at most 0.32 ns), 157 um
     of unbuffered wire from its driver. The electrical check failed on it,
     and with the clocks check's stale row this made run 11's verdict SIGNOFF
