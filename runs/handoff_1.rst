@@ -55,7 +55,24 @@ is pessimistic and was not traced. The worst top figure, ring_out_data[2],
 is within its 100 ps tolerance on ring_clk. Every lane output agrees within 9.3 ps at
 every corner, and every input within 5.4 ps.
 
-The IR and hold reports of both modes (make ir-hold-reports) were started on
-the same databases. The func drop at 1.25 times peak read, when this record
-was written, 0.464% in the tile and 0.811% at the top at SS, and 0.500% in
-the tile at FF. The remaining corners and the shift mode had not finished.
+The IR and hold reports (make ir-hold-reports) ran on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Func drop at 1.25 x peak, SS / FF
+     - Worst hold, func, SS / FF
+     - Worst hold, shift, SS / FF
+   * - perm_tile
+     - 0.464% / 0.500%
+     - +26.4 / +5.8 ps
+     - +26.4 / +3.7 ps
+   * - perm_top
+     - 0.811% / 0.835%
+     - +4.4 / -9.7 ps
+     - +65.8 / +26.2 ps
+
+The shift-mode drop runs of that target had not finished when this record
+was written. The own shift-mode check (make own-shift-ir) gives 0.049% in the
+tile and 0.435% at the top at TT.

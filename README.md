@@ -234,11 +234,14 @@ Open:
   differ by 10.2 to 15.6 ps (the double-counted pin wire above). At the top
   at SS, the latest clock-to-output of scan_out[16] to [18] is 10.2 to 10.6
   ps later in the view than in the netlist (pessimistic, not traced), and TT
-  and FF pass. The IR and hold reports (make ir-hold-reports) were still
-  running when this note was written: func drop at 1.25 times peak 0.464%
-  (tile) and 0.811% (top) at SS, 0.500% (tile) at FF. doc/release_notes.rst
-  is written as not signed off, and no `signoff run --release` was made at
-  the top.
+  and FF pass. The IR and hold reports (make ir-hold-reports, in
+  build/handoff/reports) give the func drop at 1.25 times peak as 0.464%
+  (tile) and 0.811% (top) at SS and 0.500% and 0.835% at FF, and the worst
+  hold slack as tile +26.4 ps (SS) and +5.8 ps (FF) in func, +26.4 and +3.7
+  ps in shift, top +4.4 ps (SS) and -9.7 ps (FF) in func, +65.8 and +26.2
+  ps in shift. The shift-mode drop runs of that target were still running
+  when this note was written. doc/release_notes.rst is written as not signed
+  off, and no `signoff run --release` was made at the top.
 - Tile-net report (make report-tile-nets, run 11): four nets read above 90%
   of the 0.32 ns slew limit at SS in the report, which sign-off's slew check
   does not list. Three are the scan_out port nets behind their output
