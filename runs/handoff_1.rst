@@ -75,4 +75,4 @@ The IR and hold reports (make ir-hold-reports) ran on the same databases.
 
 The shift-mode drop runs of that target had not finished when this record
 was written. The own shift-mode check (make own-shift-ir) gives 0.049% in the
-tile and 0.435% at the top at TT.
+tile and 0.435% at the top.
