@@ -61,18 +61,20 @@ The IR and hold reports (make ir-hold-reports) ran on the same databases.
    :header-rows: 1
 
    * - Level
-     - Func drop at 1.25 x peak, SS / FF
+     - Drop at SS / FF, func (1.25 x peak)
+     - Drop at SS / FF, shift
      - Worst hold, func, SS / FF
      - Worst hold, shift, SS / FF
    * - perm_tile
      - 0.464% / 0.500%
+     - 0.055% / 0.054%
      - +26.4 / +5.8 ps
      - +26.4 / +3.7 ps
    * - perm_top
      - 0.811% / 0.835%
+     - 0.457% / 0.499%
      - +4.4 / -9.7 ps
      - +65.8 / +26.2 ps
 
-The shift-mode drop runs of that target had not finished when this record
-was written. The own shift-mode check (make own-shift-ir) gives 0.049% in the
-tile and 0.435% at the top.
+The target ended with ``ir_hold_reports: PASS 8 drop runs and 8 hold
+reports``. Its summary and reports are in build/handoff/reports.

@@ -239,8 +239,8 @@ Open:
   (tile) and 0.811% (top) at SS and 0.500% and 0.835% at FF, and the worst
   hold slack as tile +26.4 ps (SS) and +5.8 ps (FF) in func, +26.4 and +3.7
   ps in shift, top +4.4 ps (SS) and -9.7 ps (FF) in func, +65.8 and +26.2
-  ps in shift. The shift-mode drop runs of that target were still running
-  when this note was written. doc/release_notes.rst is written as not signed
+  ps in shift. The shift-mode drop is 0.055% and 0.054% in the tile and
+  0.457% and 0.499% at the top (SS and FF). doc/release_notes.rst is written as not signed
   off, and no `signoff run --release` was made at the top.
 - Tile-net report (make report-tile-nets, run 11): four nets read above 90%
   of the 0.32 ns slew limit at SS in the report, which sign-off's slew check
