@@ -478,7 +478,7 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   check covers. The chain-tail entry (the spine's held_data[1]_reg to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views, the IR and hold reports of both modes and the port
-  comparison were started on run 11 as this was written, and are not
-  recorded here. No release sign-off was run at the top, because the top is
-  not signed off.
+- The hand-off views of run 11 were read back without error, but their port
+  comparison fails at the tile on op_index[109] and four neighbours and at
+  the top at SS on scan_out[16] to [18] (see Timing views). No release
+  sign-off was run at the top, because the top is not signed off.
