@@ -163,26 +163,34 @@ $(TOP_CLOCK_ECO_LOG): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CLOCK_ECO_FILES) $(T
 top-clock-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_CLOCK_ECO_LOG)
 
-# Swap the cells of failing setup paths, and the drivers of slow edges, to
-# SLVT on the routed, filled top, and hand the result to the finishing stages
-# as 5_route.odb. A swap keeps footprint and pins, so nothing is routed again.
-# The tile's ECO scripts do the work with the tile views. They time the top
-# with the flow SDC, because under the func mode's case analysis OpenSTA
+# Close the routed top and hand it to the finishing stages as 5_route.odb
+# (flow/top/eco_close.tcl). The tile's ECO session swaps the cells of
+# failing setup paths, and the drivers of slow edges, to SLVT; a swap keeps
+# footprint and pins. The misses that a swap cannot mend then get new cells:
+# a buffer ahead of a late capture register's clock pin, a buffer midway on a
+# far pin over the slew limit, and the smallest buffer that meets hold on a
+# tile pin. With any new cell, eco_apply.tcl routes the whole top again on
+# its kept placement, as the clock and hold stage does. The sessions time the
+# top with the flow SDC, because under the func mode's case analysis OpenSTA
 # passes no edge through the spine's clock gates (their test enable is held),
 # and a first try saw 863 ps of setup slack on the few registers left timed.
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/perm_top/base/5_4_eco.log
 TOP_ECO = env PERM_ECO_RESULTS=$(TOP_RESULTS) PERM_ECO_SDC=$(TOP_SDC) \
   PERM_ECO_PARASITICS=$(TOP_ROOT)/flow/top/parasitics.tcl PERM_ECO_EDITS=$(TOP_RESULTS)/5_4_eco_edits.txt \
+  PERM_ECO_TCL=$(TOP_ROOT)/flow/tile/eco.tcl \
   PERM_ECO_STEPS='swap slew' PERM_ECO_LIBS_SLOW=$(TILE_LIB_SLOW) PERM_ECO_LIBS_FAST=$(TILE_LIB_FAST) PERM_ECO_INPUT=5_3_clock \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
   openroad -no_splash -threads $(TOP_THREADS) -exit
-$(TOP_ECO_LOG): $(TOP_CLOCK_ECO_LOG) $(TOP_ROOT)/flow/tile/eco.tcl $(TOP_ROOT)/flow/tile/eco_apply.tcl \
-  $(TOP_ROOT)/flow/tile/eco_edits.tcl $(TOP_SDC)
-	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco.tcl > $@.tmp 2>&1
+$(TOP_ECO_LOG): $(TOP_CLOCK_ECO_LOG) $(TOP_ROOT)/flow/top/eco_close.tcl $(TOP_ROOT)/flow/tile/eco.tcl \
+  $(TOP_ROOT)/flow/tile/eco_apply.tcl $(TOP_ROOT)/flow/tile/eco_edits.tcl $(TOP_SDC)
+	rm -f $(TOP_RESULTS)/5_4_eco_drc.rpt
+	$(TOP_ECO) $(TOP_ROOT)/flow/top/eco_close.tcl > $@.tmp 2>&1
+	grep -q "^Close: [0-9]* edits written" $@.tmp
 	$(TOP_ECO) $(TOP_ROOT)/flow/tile/eco_apply.tcl >> $@.tmp 2>&1
+	test ! -s $(TOP_RESULTS)/5_4_eco_drc.rpt || { echo "the closing ECO's route left violations"; exit 1; }
 	mv $@.tmp $@
-	grep "^ECO" $@
+	grep "^ECO\|^Close" $@
 
 .PHONY: top-eco
 top-eco: top-clock-eco
