@@ -19,18 +19,20 @@ source $::env(PERM_ECO_TCL)
 set close_setup_margin 4.0
 set close_setup_guard 10.0
 set close_hold_guard 8.0
-set close_hold_margin 2.0
+# Sign-off read run 11's worst hold 0.9 ps kinder than this session did
+set close_hold_margin 1.0
 set close_clock_cell BUFx2_ASAP7_75t_R
 set close_input_cell BUFx2_ASAP7_75t_L
 set close_input_setup 40.0
 set close_slew_cell BUFx4f_ASAP7_75t_L
-# Hold buffers by rising delay: a tile's op_valid pin carries a large load,
-# and a buffer that drives it costs about 2 ps of setup at SS for each ps of
-# hold at FF, so the smallest step that meets hold is taken
+# Hold buffer chains: a tile's op_valid pin carries a large load, and a
+# buffer that drives it costs about 2 ps of setup at SS for each ps of hold
+# at FF, so chains that end in a stronger cell are among them
 set close_hold_chains {
   {BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L} {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
   {BUFx2_ASAP7_75t_R} {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  {BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_SL} {BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
 }
 set close_hold_setup_guard 6.0
 set close_slew_distance 60.0
@@ -257,27 +259,37 @@ for {set round 0} {$round < 2} {incr round} {
     set setup [close_slack $pin_name max]
     set iterm [eco_pin $pin_name]
     lassign [close_outside $inst $iterm] x y
-    set done 0
+    # Try every chain, and take the one that leaves the most margin on both
+    # sides
+    set best ""
+    set best_score -1e9
+    set name "close_hold_$hold_buffered"
     foreach chain $close_hold_chains {
-      set name "close_hold_$hold_buffered"
-      set edit [list branch $name $chain [[$iterm getNet] getName] $x $y [list $pin_name]]
-      eco_apply_edit $edit
+      eco_apply_edit [list branch $name $chain [[$iterm getNet] getName] $x $y [list $pin_name]]
       set new_hold [close_slack $pin_name min]
       set new_setup [close_slack $pin_name max]
-      if {$new_hold >= $close_hold_margin && $new_setup >= $close_hold_setup_guard} {
-        lappend edits $edit
-        incr hold_buffered
-        incr changed
-        set done 1
-        puts [format "Close: %s buffered by %s for hold, hold %.1f to %.1f, setup %.1f to %.1f ps" \
-          $pin_name [join $chain +] $slack $new_hold $setup $new_setup]
-        break
-      }
       for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
         close_undo "${name}_$index"
       }
       set iterm [eco_pin $pin_name]
+      set score [expr {min($new_hold - $close_hold_margin, $new_setup - $close_hold_setup_guard)}]
       puts [format "Close: %s by %s would give hold %.1f and setup %.1f ps" $pin_name [join $chain +] $new_hold $new_setup]
+      if {$score >= 0 && $score > $best_score} {
+        set best [list $chain $new_hold $new_setup]
+        set best_score $score
+      }
+    }
+    set done 0
+    if {$best ne ""} {
+      lassign $best chain new_hold new_setup
+      set edit [list branch $name $chain [[$iterm getNet] getName] $x $y [list $pin_name]]
+      eco_apply_edit $edit
+      lappend edits $edit
+      incr hold_buffered
+      incr changed
+      set done 1
+      puts [format "Close: %s buffered by %s for hold, hold %.1f to %.1f, setup %.1f to %.1f ps (now %.1f and %.1f)" \
+        $pin_name [join $chain +] $slack $new_hold $setup $new_setup [close_slack $pin_name min] [close_slack $pin_name max]]
     }
     if {!$done} {
       dict set hold_left $pin_name 1
