@@ -8,7 +8,8 @@ DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
 specification was written, DR-25 by the four-state simulation, DR-26 to
 DR-28 in the top's layout runs 6 and 7, DR-29 in the hand-off read-back
-of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11.
+of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11, DR-32 in
+top runs 11 and 12.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -305,3 +306,18 @@ Bench runs are named as in the specification, section Names and figures.
      - signoff timing at the top, runs 9 and 11; at placement the loop's
        slack went from +14.7 to +83.8 ps, and in run 11 it is no longer
        among the failing paths
+   * - DR-32
+     - The merge router's beat address register drives the merge stage's
+       beat_in_data registers along the whole spine through a chain of 33
+       buffers (about 610 ps at SS), and the two ends hang under different
+       clock gates whose groups each spread by about 56 ps. In run 11 the
+       latest router register met the earliest merge register: setup -15.9
+       ps at SS on 8 endpoints.
+     - serious
+     - A closing stage on the routed top (flow/top/eco_close.tcl) delays
+       each late capture register's clock by a buffer ahead of its pin,
+       where the register's outputs have the setup slack (600 ps and more)
+       and its scan input takes a buffer for the hold that this costs. No
+       RTL change. Splitting the address net by group at placement would
+       remove the chain itself, and is not done.
+     - signoff timing at the top, run 12: setup +1.1 ps at SS

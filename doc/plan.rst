@@ -635,8 +635,21 @@ added ahead of its core_clk pin, or the last cells of its chain taken out, to
 the count that leaves every path through the tile's pins the most setup room
 once its hold is repaired. Hold is then repaired on the routed top by slower
 twins where setup is plentiful and by buffers ahead of register data pins and
-tile inputs, and only the changed nets and their neighbours are routed again
+tile inputs, and the top is routed again on its kept placement
 (flow/top/eco_clock.tcl, flow/top/eco_route.tcl).
+
+A last stage closes the routed top (flow/top/eco_close.tcl, make top-eco).
+After the SLVT swaps of failing setup paths, it gives each capture register
+that still misses setup a buffer ahead of its clock pin, where the register's
+own outputs keep their setup slack and its inputs their hold slack, and
+buffers the register's scan input where the later clock costs that input its
+hold. The registers so delayed are the merge stage's beat_in_data registers,
+which capture the merge router's beat address through a long buffered net;
+none of them is a port register. A pin over the slew limit far from its
+driver gets a buffer midway, and a tile pin still short of hold gets the
+buffer chain, among a fixed list, that leaves it the most margin of setup and
+hold. Each new cell is timed in the session before it is kept, and the top
+is then routed again.
 
 The top's clock tree and every later stage read the tile's final views,
 because views from an earlier tile stage estimate the tile's insertion from

@@ -360,6 +360,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations (48 min at 14 threads); 0 after 7 in the routed stage (46 min)
      - 52,149 um2 design area at route, before the 110 cells of the routed stage
      - perm_top_route_7.rst, perm_top_signoff_8.txt
+   * - top 12
+     - f838432
+     - 2
+     - run 11's routed top after its clock and hold stage; the closing stage (SLVT swaps, 13 clock buffers on late merge registers, 6 scan-input buffers, a midway slew buffer, hold chains on 10 tile pins), every net routed again, GDS, full sign-off
+     - +1.1 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 0 (run 11's)
+     - 0 after 7 iterations in the closing stage (41 min at 14 threads)
+     - 35 cells added to run 11's
+     - perm_top_route_8.rst, perm_top_signoff_9.txt, perm_top_signoff_9_first.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

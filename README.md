@@ -12,18 +12,19 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not signed off**. The tile is signed off. Tile run 5, built
-from a clean build folder, gave SIGNOFF PASS with 27 checks passed at b57525c
-(setup +3.4 ps, hold +3.7 ps), and the release run of the sign-off command
-passes it with 28 (cd97a72). The top is not. Top run 11 (flow files of
-90550e3) holds the gates of the full-width control loop between the tiles'
-control pins, which removes run 10's 28.2 ps setup miss on that loop. Its
-sign-off at 3e88800 ends SIGNOFF FAIL with 26 checks passed. Setup misses by
-15.9 ps at SS on beat paths from the merge router to the merge stage, hold
-misses by 9.7 ps at FF on the op_valid and op_index inputs of u_tile0 and
-u_tile4, and one scan-enable pin reads 0.341 ns of slew against 0.32 ns.
-Every miss stands in signoff/pending with its figure (see
-[What is open](#what-is-open)).
+The design is **not released**. Both levels now pass the sign-off command.
+The tile: tile run 5, built from a clean build folder, gave SIGNOFF PASS with
+27 checks passed at b57525c (setup +3.4 ps, hold +3.7 ps), and the release
+run of the sign-off command passes it with 28 (cd97a72). The top: run 12 is
+run 11's routed top (flow files of 90550e3) taken through the new closing
+stage (flow/top/eco_close.tcl, f838432), which delays the clock of the late
+merge registers, buffers the far scan-enable pin and puts measured hold
+buffers on the lane inputs of u_tile0, u_tile4 and u_tile7. Its sign-off
+gives SIGNOFF PASS with 29 checks passed (setup +1.1 ps at SS, hold +2.6 ps at FF). Flat timing
+across both levels still fails on hold (-1.0 ps at FF in func, -16.8 ps at
+SS in shift) on lane inputs whose port buffers the tile placed far from
+their pins, and one `make signoff` from a clean checkout has not been run
+(see [What is open](#what-is-open)).
 
 ## Targets and results
 
