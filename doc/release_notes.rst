@@ -12,8 +12,10 @@ built at SLICE_WIDTH = 2.
 Verdict
 -------
 
-Release 1.0 is **not signed off**. The tile is signed off and the top is
-not, so these results are for integration trials only.
+Release 1.0 is **not released**. Both levels pass the sign-off command,
+but flat timing across the levels fails on hold at a few lane inputs, and
+the results were not made by one ``make signoff`` from a clean checkout, so
+these results are for integration trials only.
 
 .. list-table::
    :header-rows: 1
@@ -26,29 +28,24 @@ not, so these results are for integration trials only.
      - SIGNOFF PASS, 27 passed; with ``--release``, SIGNOFF PASS, 28 passed
      - tile run 5, sign-off at b57525c, release run at cd97a72
    * - perm_top
-     - SIGNOFF FAIL, 26 passed; failed: electrical (one slew pin) and clocks
-       (a stale pending row only); open: slack
-     - top run 11, flow files of 90550e3, sign-off at 3e88800
+     - SIGNOFF PASS, 29 passed; with ``--release``: RELEASE_VERDICT
+     - top run 12: run 11's routed top (flow files of 90550e3) through the
+       closing stage of f838432; sign-off at f838432 with run 11's pending
+       rows removed (a944031)
 
-The top misses three items, each listed with its figure in signoff/pending:
-
-- setup -15.9 ps at SS on 8 endpoints, beat paths from the merge router's
-  address registers into the merge stage's input registers;
-- hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
-  u_tile0 and u_tile4;
-- slew 0.341 ns at SS, against 0.32 ns, on the scan-enable pin of one clock
-  gate.
-
-No ``signoff run --release`` was made at the top, because it cannot pass with
-items open.
+Flat timing (make flat-timing on run 12) meets setup in every mode but
+fails hold by 1.0 ps at FF in func and by 16.8 ps at SS in shift, on lane
+inputs whose tile port buffers sit far from their pins (see the known
+limitations). The row stands in signoff/pending.
 
 Building the release
 --------------------
 
 Every result can be rebuilt by make from the committed files. The release
-build itself was not made in one run: top run 11 was placed from an earlier
-synthesis and floorplan, and one command of its routed clock stage was run
-by hand with the make recipe's environment. You need the tools
+build itself was not made in one run: top run 12 is run 11's routed top,
+which was placed from an earlier synthesis and floorplan, and one command of
+run 11's routed clock stage was run by hand with the make recipe's
+environment. You need the tools
 that the README lists, the sign-off command among them. On a machine with 15
 cores and 48 GB of memory the top alone takes about three and a half hours
 from placement to GDS, and its sign-off about 40 minutes.
@@ -123,8 +120,8 @@ gives the full table with the commit of each figure.
      - Release 1.0
    * - Clock
      - 1.0 GHz
-     - tile met (setup +3.4 ps, hold +3.7 ps); top setup -15.9 ps at SS,
-       hold -9.7 ps at FF
+     - met at both levels: tile setup +3.4 ps, hold +3.7 ps; top setup
+       +1.1 ps at SS, hold +2.6 ps at FF
    * - Partitioned latency and interval
      - at most 5 cycles, 1 cycle
      - 5 cycles, 1 cycle
@@ -149,13 +146,12 @@ gives the full table with the commit of each figure.
        of 72 in the tile
    * - Flat timing across both levels
      - 0 ps
-     - fails: setup -15.9 ps at SS, hold -11.9 ps at FF in func and -18.3 ps
-       at SS in shift (make flat-timing)
+     - setup met (+4.9 ps at SS); hold fails, -1.0 ps at FF in func and
+       -16.8 ps at SS in shift (make flat-timing)
 
 Known limitations
 -----------------
 
-- The three top misses above.
 - Flat timing is up to 18 ps worse in hold than sign-off's view-based timing
   on a few lane inputs. The tile's input buffers for op_index[109] and four
   neighbours sit 89 to 114 um from their pins, and the tile's Liberty views
@@ -166,9 +162,12 @@ Known limitations
   (10.2 to 15.6 ps against a 10 ps tolerance). On run 10's top the latest
   clock-to-output of scan_out[16] to [18] was 10.2 to 10.7 ps later in the
   view than in the netlist at SS, which is pessimistic and was not traced.
-  On run 11's top the same three ports read 10.2 to 10.6 ps at SS, and
+  On runs 11 and 12 the same three ports read 10.2 to 10.6 ps at SS, and
   every other port of both levels agrees within the tolerance. Every view
-  was read back without error (runs/handoff_1.rst).
+  was read back without error (runs/handoff_1.rst, runs/handoff_2.rst).
+- The top's setup margin after its closing stage is thin (+1.1 ps at SS on
+  op_valid[4] into u_tile4), as is its hold margin at the lane inputs (+2.6
+  ps at FF).
 - DRC is sampled, LVS traces metal to the cells' pins without device
   extraction, IR drop is static with ideal supplies, and power leaves out
   glitch power. The integration notes list these in full, in the section

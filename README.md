@@ -40,36 +40,36 @@ Sign-off figures are the sign-off command's own.
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | ir passes | b57525c |
 | Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | b57525c, runs/perm_tile_signoff_3.txt; cd97a72, runs/perm_tile_release_1.txt |
-| Setup, top, sign-off, SS | 0 ps | -15.9 ps, 8 of 10,307 endpoints (the merge router's beat address registers into the merge stage's beat_in_data registers); run 10: -28.2 ps on the full-width loop, now met | 90550e3, runs/perm_top_route_7.rst |
-| Hold, top, sign-off, every mode | 0 ps | -9.7 ps at FF, 3 endpoints, the op_valid and op_index inputs of u_tile0 and u_tile4 (worst op_valid[0]); met at TT and SS; run 10: -24.8 ps on 94 | 90550e3 |
-| Slew, top | 0.32 ns | 0.341 ns at SS on one pin (clone_1_clock_gate_8/SE, 157 um from its driver), electrical fails; run 10: pass | 90550e3 |
-| Port registers' clock arrival, top | within 50 ps of the mean | pass | 90550e3 |
-| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins); the clocks check failed only because the item's row was still in signoff/pending after it passed, and the row is now removed | 90550e3 |
-| Static IR drop, top | at most 1.8% (its share) | ir passes (VDD 0.77%, VSS 0.70% in sign-off's log) | 90550e3 |
-| Top routing, LVS | clean | routing and LVS pass | 90550e3 |
-| Top DRC | clean | pass (148 of 740 windows drawn) | 90550e3 |
-| Top power, test=peak, TT | recorded | 97.69 mW for the block (run 10: 98.07 mW) | 90550e3, runs/signoff.csv |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (48 min at 14 threads), and 0 after 7 in the routed clock and hold stage, which routes every net again (110 cells added, 46 min); GDS written | 90550e3, runs/perm_top_route_7.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (not signed off), 26 passed; failed: electrical (one slew pin) and clocks (its stale pending row); open: slack; run 10: SIGNOFF OPEN, 27 passed | 90550e3, runs/perm_top_signoff_8.txt |
+| Setup, top, sign-off, SS | 0 ps | +1.1 ps (op_valid[4] into u_tile4); run 11: -15.9 ps on 8 beat paths from the merge router into the merge stage, which the closing stage mends by later clocks on 12 merge registers | f838432, runs/perm_top_route_8.rst |
+| Hold, top, sign-off, every mode | 0 ps | +2.6 ps at FF (op_valid[3] into u_tile3), +3.0 ps at TT, +5.4 ps at SS; run 11: -9.7 ps at FF on 3 lane inputs of u_tile0 and u_tile4 | f838432 |
+| Slew, top | 0.32 ns | pass, worst 0.264 ns at SS; run 11: 0.341 ns on clone_1_clock_gate_8/SE, now buffered midway | f838432 |
+| Port registers' clock arrival, top | within 50 ps of the mean | pass | f838432 |
+| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins) | f838432 |
+| Static IR drop, top | at most 1.8% (its share) | ir passes (VDD 0.77%, VSS 0.70% in sign-off's log) | f838432 |
+| Top routing, LVS | clean | routing and LVS pass | f838432 |
+| Top DRC | clean | pass (148 of 740 windows drawn) | f838432 |
+| Top power, test=peak, TT | recorded | 97.69 mW for the block | f838432, runs/signoff.csv |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations (48 min at 14 threads, run 11), 0 after 7 in the routed clock and hold stage (110 cells, 46 min, run 11) and 0 after 7 in the closing stage (35 cells, 41 min); each stage routes every net again; GDS written | 90550e3, f838432, runs/perm_top_route_8.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run 11: SIGNOFF FAIL, 26 passed) | f838432, runs/perm_top_signoff_9.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
 | Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
 | Full-width interval | 16 / W = 8 cycles | 8 | bench, b57525c |
 | Mutants, tile | 85% of 30, 70% of 20 control | pass | b57525c |
-| Mutants, top | 85% of 30, 70% of 20 control | pass | 90550e3 |
+| Mutants, top | 85% of 30, 70% of 20 control | pass | f838432 |
 | Mutant survivors | killed or proved | 5 of 6 proved equal to the RTL (make formal-mutants); request_seen in the crossing differs, within the interface's delivery bound | b57525c |
-| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | 90550e3 |
+| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | f838432 |
 | Tile utilization | 52% | outline at 52%; 56.9% of the core after layout | e72915f, make own-floorplan |
-| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, 90550e3 |
+| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, f838432 |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| SLVT share | at most 28% of cells | tile 15.69%, top 10.03%, block 14.79% (make own-slvt) | 90550e3 |
-| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | 90550e3 |
-| Idle power | at most 15% of peak | 3.04 mW, 3.1% of the 97.69 mW peak | 90550e3, make own-idle-power |
-| Shift-mode IR drop | within the shares | tile 0.049%, top 0.435% at 24.7 mW, together 0.484% | 90550e3, make own-shift-ir |
-| Flat timing across levels | 0 ps | func setup -15.9 ps (SS, the sign-off path), hold -11.9 ps (FF), met at SS and TT; shift hold -18.3 ps (SS), -16.4 ps (TT), -16.8 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 10: setup -29.7 ps, hold -26.1 ps | 90550e3, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | 90550e3, make scan-shift-final |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, 0c3c961, not rerun since); capture pulses pass on the RTL and the final tile and top netlists (90550e3) | 0c3c961, 90550e3 |
+| SLVT share | at most 28% of cells | tile 15.69%, top 10.05%, block 14.79% (make own-slvt) | f838432 |
+| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | f838432 |
+| Idle power | at most 15% of peak | 3.04 mW, 3.1% of the 97.69 mW peak | f838432, make own-idle-power |
+| Shift-mode IR drop | within the shares | tile 0.049%, top 0.435% at 24.7 mW, together 0.485% | f838432, make own-shift-ir |
+| Flat timing across levels | 0 ps | setup met in every mode (+4.9 ps at SS); func hold -1.0 ps (FF), met at SS and TT; shift hold -16.8 ps (SS), -15.7 ps (TT), -15.9 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 11: setup -15.9 ps, func hold -11.9 ps, shift hold -18.3 ps | f838432, make flat-timing |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | f838432, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, 0c3c961, not rerun since); capture pulses pass on the RTL and the final tile and top netlists (f838432) | 0c3c961, f838432 |
 
 ## Using this repository
 
@@ -94,7 +94,7 @@ Other targets:
 | `make model` | the reference model's tests |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile; the ECO has three sessions on the routed tile (edits with a full route, slew swaps, last setup and hold) |
 | `make tile-abstract` | the finished tile and its views: LEF, and Liberty at slow, typical and fast, one corner and input slew a session, with the derate inside the tile added to each input's setup and hold tables |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-clock-eco`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; `top-clock-eco` sets each tile's clock and repairs hold on the routed top, then routes the top again on its kept global route; the ECO then swaps cells of failing paths and slow edges to SLVT |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-clock-eco`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; `top-clock-eco` sets each tile's clock and repairs hold on the routed top, then routes the top again on its kept global route; `top-eco` closes the routed top (flow/top/eco_close.tcl): SLVT swaps of failing paths and slow edges, then a buffer ahead of each late capture register's clock pin, a buffer midway on far pins over the slew limit and measured hold chains at tile pins, and routes it again |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
@@ -160,32 +160,40 @@ Closed:
   (runs/perm_tile_route_2.rst, runs/perm_tile_signoff_3.txt). `signoff run
   signoff/perm_tile.toml --release` on the same results gives SIGNOFF PASS
   with 28 checks passed (cd97a72, runs/perm_tile_release_1.txt).
-- The full-width control loop (DR-31). Its 23 gates are now held for global
-  placement on the spine's centre line between the tiles' control pins, which
-  bounds the loop at about 294 um of wire instead of 455 um. At placement the
-  loop's slack went from +14.7 to +83.8 ps, and in top run 11 (90550e3,
-  runs/perm_top_route_7.rst) it is no longer among the failing paths (run 10:
-  -28.2 ps). The tiles could then move their clocks earlier on the routed top,
-  and hold at the lane inputs went from -24.8 ps on 94 endpoints to -9.7 ps
-  on 3.
-- The register clock pin slew (run 10: 99.5 ps at TT). post_cts.tcl now
-  feeds a distant copy of a leaf buffer from one level higher in the tree
-  when its parent net also drives registers. The item passes in run 11.
-- On run 11, sign-off passes 26 checks, among them routing, LVS, DRC (148 of
-  740 windows), IR, power (97.69 mW), gatesim, equiv, bench, coverage,
-  mutants, crossings and port-register skew (90550e3,
-  runs/perm_top_signoff_8.txt).
-- Own checks on run 11 (90550e3): the scan shift through every chain of both
-  final netlists, the capture pulses on the RTL and both final netlists, SLVT
-  share (block 14.79%), the floorplan check (25 of 25), idle power (3.1%
-  of peak) and the shift-mode drop (top 0.435%) pass.
-- `bash .ci/run` on a clean clone of aee42ba (later commits change only
-  documents): 12 passed, 0 failed.
-- The hand-off writes an early Liberty view beside each late view, for
-  `read_liberty -min`, and the port comparison reads the pair (3283a09). On
-  the tile and run 10's top, every output now agrees with the netlist within
-  2.2 ps at the tile and 9.2 ps at the top (before the change, up to 20.7 ps
-  at the tile and 37.8 ps on run 9's top).
+- The top passes the sign-off command. Top run 12 takes run 11's routed top
+  through the new closing stage of `make top-eco` (flow/top/eco_close.tcl,
+  f838432) and routes it again with 0 violations. `signoff run
+  signoff/perm_top.toml` gives SIGNOFF PASS with 29 checks passed: setup
+  +1.1 ps at SS, hold +2.6 ps at FF, slew, routing, LVS, DRC (148 of 740
+  windows), IR (VDD 0.77%, VSS 0.70%), power (97.69 mW), gatesim, equiv,
+  bench, coverage, mutants, crossings, clocks and port-register skew
+  (runs/perm_top_route_8.rst, runs/perm_top_signoff_9.txt). A first sign-off
+  run of the same results failed only on run 11's two pending rows, which
+  were still listed after their items passed (runs/perm_top_signoff_9_first.txt).
+- The beat paths of DR-32 (run 11: setup -15.9 ps on 8 endpoints). The
+  closing stage delays the clock of the 12 late merge registers by a buffer
+  ahead of each clock pin, where their outputs have 600 ps of setup slack,
+  and buffers the scan inputs of the six whose hold that cost. Sign-off's
+  worst beat path is now +6.0 ps.
+- The slew on clone_1_clock_gate_8/SE (run 11: 0.341 ns). A buffer midway on
+  the 157 um net; the worst pin is now 0.264 ns at SS.
+- Hold at the lane inputs (run 11: -9.7 ps at FF on 3 endpoints). The
+  closing stage tries nine buffer chains at each tile pin within 1 ps of
+  hold and keeps the one with the most margin of setup and hold; u_tile0's
+  op_valid took a BUFx2 at LVT then a BUFx4f at SLVT.
+- The full-width control loop (DR-31), fixed in run 11 by holding its 23
+  gates on the spine's centre line for global placement (90550e3,
+  runs/perm_top_route_7.rst).
+- The register clock pin slew (run 10: 99.5 ps at TT), fixed in run 11 by
+  feeding a distant copy of a leaf buffer from one level higher.
+- Own checks on run 12 (f838432): the scan shift through every chain of both
+  final netlists, SLVT share (block 14.79%), the floorplan check (25 of
+  25), idle power (3.1% of peak), the shift-mode drop (top 0.435%) and the
+  capture pulses on the RTL and both final netlists pass.
+- `bash .ci/run` on a clean clone of CI_COMMIT: CI_RESULT.
+- Hand-off on run 12 (make handoff at a944031): every view of both levels is
+  written and read back (14 of 14 sessions pass at each level); the port
+  comparison is open, below.
 - The integration notes give the pin map by edge and layer (generated by
   `make pin-map`), the supply bumps, power and drop, and what was not run or
   checked (5b85b2b).
@@ -195,60 +203,47 @@ Closed:
 
 Open:
 
-- Top, in signoff/pending (run 11, 90550e3):
-  - setup -15.9 ps at SS on 8 endpoints, from the merge router's beat
-    address registers through a 33-buffer net along the spine into the merge
-    stage's beat_in_data registers. Both clock gates' groups are padded to
-    one mean, but their registers spread by about 56 ps each, and this path
-    meets the latest router register and the earliest merge register (115
-    ps apart at SS with the late and early derates). It needs a pad on the
-    merge gate's branch near these registers or the address net split by
-    group, judged on the routed top;
-  - hold -9.7 ps at FF on 3 endpoints, the op_valid and op_index inputs of
-    u_tile0 and u_tile4, whose core_clk pins still arrive latest (301 to 303
-    ps at SS against 257 to 290 ps) after the routed stage moved them 50 ps
-    earlier, as far as their setup allowed;
-  - slew 0.341 ns at SS on clone_1_clock_gate_8/SE (at most 0.32 ns), 157 um
-    of unbuffered wire from its driver. The electrical check failed on it,
-    and with the clocks check's stale row this made run 11's verdict SIGNOFF
-    FAIL. The item is now listed in signoff/pending.
-- Flat timing (make flat-timing, 90550e3): setup -15.9 ps at SS (the
-  sign-off path), hold -11.9 ps at FF in func, and hold -18.3 ps at SS in
-  shift on op_index[893] into u_tile7. Sign-off's view-based timing meets the
-  shift paths. The tile's input buffers for op_index[109] and four
-  neighbours were placed 89 to 114 um from their pins, and the views count
-  that pin wire twice, so they are about 15 ps optimistic for hold on those
-  pins. The fix holds the tile's port buffers at their pins, which rebuilds
-  the tile, its views and the top.
-- The routed clock and hold stage now routes every net again (46 minutes
-  on run 11, against 33 on run 10), because run 11's incremental route of
-  its edits stopped at DRT-1231 on a register pin far from every new cell.
-  The cause was not found. Run 11's stage was finished by running the stage's route command by
-  hand with the make recipe's environment, on the edits that its first
-  command wrote.
-- A full `make signoff` from a clean checkout has not been run: the top was
-  placed again from run 9's synthesis and floorplan in build/, and the tile
-  is tile run 5's.
-- Hand-off on run 11 (make handoff at 889e42c, runs/handoff_1.rst): both
-  levels' views were written and every read-back session passed, but the
-  port comparison fails. At the tile, op_index[109] and four neighbours
-  differ by 10.2 to 15.6 ps (the double-counted pin wire above). At the top
-  at SS, the latest clock-to-output of scan_out[16] to [18] is 10.2 to 10.6
-  ps later in the view than in the netlist (pessimistic, not traced), and TT
-  and FF pass. The IR and hold reports (make ir-hold-reports, in
-  build/handoff/reports) give the func drop at 1.25 times peak as 0.464%
-  (tile) and 0.811% (top) at SS and 0.500% and 0.835% at FF, and the worst
-  hold slack as tile +26.4 ps (SS) and +5.8 ps (FF) in func, +26.4 and +3.7
-  ps in shift, top +4.4 ps (SS) and -9.7 ps (FF) in func, +65.8 and +26.2
-  ps in shift. The shift-mode drop is 0.055% and 0.054% in the tile and
-  0.457% and 0.499% at the top (SS and FF). doc/release_notes.rst is written as not signed
-  off, and no `signoff run --release` was made at the top.
+- Flat timing (make flat-timing on run 12, f838432, in signoff/pending):
+  setup passes in every mode (+4.9 ps at SS; run 11 -15.9 ps). Hold fails by
+  1.0 ps at FF in func and capture (op_index[97] into u_tile0's operand
+  buffer, and u_tile1's beat_out_data[30] into the spine router) and by
+  16.8 ps at SS, 15.7 ps at TT and 15.9 ps at FF in shift (op_index[893]
+  into u_tile7). Sign-off's view-based timing meets these paths. The tile's
+  port buffers for op_index[109] and its neighbours sit 89 to 114 um from
+  their pins, and the views count that pin wire twice, so they are about
+  15 ps kind on hold there. The fix holds every port buffer beside its pin
+  in the tile's placement (flow/tile/repair_place.tcl on branch
+  tile-port-buffers, dd29fa0), which rebuilds the tile, its views and the
+  top. TILE_TRIAL
+- A full `make signoff` from a clean checkout has not been run. Top run 12
+  was built in build/ from run 9's synthesis and floorplan (0c3c961), run
+  11's placement and routed stages (975d13c, 90550e3) and run 12's closing
+  stage (f838432), each by make with the flow files of its commit, except one
+  command of run 11's routed clock stage, which was run by hand with the make
+  recipe's environment; the tile is tile run 5's. The tile's flow takes about three hours and the top's about three
+  and a half, so one clean run spans more than a working session here.
+- `signoff run signoff/perm_top.toml --release` on run 12: RELEASE_RESULT
+- Hand-off port comparison (make handoff on run 12, runs/handoff_2.rst): the
+  tile's op_index[109] and four neighbours differ from its netlist by 10.2
+  to 15.6 ps (the pin wire above), and the top's scan_out[16] to [18] by
+  10.2 to 10.6 ps at SS (the view later, so pessimistic; not traced); TT and
+  FF pass at the top. The IR and hold reports (make ir-hold-reports on run
+  12, in build/handoff/reports) pass: func drop at 1.25 times peak 0.464%
+  (tile) and 0.811% (top) at SS, 0.500% and 0.835% at FF; worst top hold
+  +5.4 ps (SS) and +2.6 ps (FF) in func, +5.4 and +6.3 ps in shift.
 - Tile-net report (make report-tile-nets, run 11): four nets read above 90%
   of the 0.32 ns slew limit at SS in the report, which sign-off's slew check
   does not list. Three are the scan_out port nets behind their output
   buffers (up to 0.652 ns over 384 um to scan_out[15]) and one is a ring net
   between neighbouring tiles (0.294 ns over 164 um, u_tile5 to u_tile4). The
-  difference from sign-off was not traced (run 8: seven nets).
+  difference from sign-off was not traced. The closing stage's own session
+  also reads six scan_out ports over its 300 ps margin and leaves them.
+- The routed stages each route every net again (46 and 41 minutes), because
+  an incremental route of run 11's edits stopped at DRT-1231 on a register
+  pin far from every new cell. The cause was not found.
+- The closing stage's setup margins are thin: +1.1 ps (op_valid[4] into
+  u_tile4) to +7.4 ps on the five worst paths at SS, and its hold margin at
+  the lane inputs +2.6 ps at FF.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
