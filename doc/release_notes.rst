@@ -28,10 +28,10 @@ these results are for integration trials only.
      - SIGNOFF PASS, 27 passed; with ``--release``, SIGNOFF PASS, 28 passed
      - tile run 5, sign-off at b57525c, release run at cd97a72
    * - perm_top
-     - SIGNOFF PASS, 29 passed; with ``--release``: RELEASE_VERDICT
+     - SIGNOFF PASS, 29 passed; with ``--release``, SIGNOFF PASS, 30 passed
      - top run 12: run 11's routed top (flow files of 90550e3) through the
        closing stage of f838432; sign-off at f838432 with run 11's pending
-       rows removed (a944031)
+       rows removed, release run at a944031
 
 Flat timing (make flat-timing on run 12) meets setup in every mode but
 fails hold by 1.0 ps at FF in func and by 16.8 ps at SS in shift, on lane

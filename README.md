@@ -20,7 +20,8 @@ run 11's routed top (flow files of 90550e3) taken through the new closing
 stage (flow/top/eco_close.tcl, f838432), which delays the clock of the late
 merge registers, buffers the far scan-enable pin and puts measured hold
 buffers on the lane inputs of u_tile0, u_tile4 and u_tile7. Its sign-off
-gives SIGNOFF PASS with 29 checks passed (setup +1.1 ps at SS, hold +2.6 ps at FF). Flat timing
+gives SIGNOFF PASS with 29 checks passed (setup +1.1 ps at SS, hold +2.6 ps at
+FF), and 30 with `--release`. Flat timing
 across both levels still fails on hold (-1.0 ps at FF in func, -16.8 ps at
 SS in shift) on lane inputs whose port buffers the tile placed far from
 their pins, and one `make signoff` from a clean checkout has not been run
@@ -50,7 +51,7 @@ Sign-off figures are the sign-off command's own.
 | Top DRC | clean | pass (148 of 740 windows drawn) | f838432 |
 | Top power, test=peak, TT | recorded | 97.69 mW for the block | f838432, runs/signoff.csv |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations (48 min at 14 threads, run 11), 0 after 7 in the routed clock and hold stage (110 cells, 46 min, run 11) and 0 after 7 in the closing stage (35 cells, 41 min); each stage routes every net again; GDS written | 90550e3, f838432, runs/perm_top_route_8.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run 11: SIGNOFF FAIL, 26 passed) | f838432, runs/perm_top_signoff_9.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with --release, SIGNOFF PASS, 30 passed (run 11: SIGNOFF FAIL, 26 passed) | f838432, runs/perm_top_signoff_9.txt; a944031, runs/perm_top_release_1.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
 | Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
@@ -170,6 +171,10 @@ Closed:
   (runs/perm_top_route_8.rst, runs/perm_top_signoff_9.txt). A first sign-off
   run of the same results failed only on run 11's two pending rows, which
   were still listed after their items passed (runs/perm_top_signoff_9_first.txt).
+- `signoff run signoff/perm_top.toml --release` on run 12 gives SIGNOFF
+  PASS with 30 checks passed, its figures equal to those recorded in
+  runs/signoff.csv (a944031, runs/perm_top_release_1.txt). It was made on
+  run 12's results, not on those of a clean `make signoff`.
 - The beat paths of DR-32 (run 11: setup -15.9 ps on 8 endpoints). The
   closing stage delays the clock of the 12 late merge registers by a buffer
   ahead of each clock pin, where their outputs have 600 ps of setup slack,
@@ -222,7 +227,6 @@ Open:
   command of run 11's routed clock stage, which was run by hand with the make
   recipe's environment; the tile is tile run 5's. The tile's flow takes about three hours and the top's about three
   and a half, so one clean run spans more than a working session here.
-- `signoff run signoff/perm_top.toml --release` on run 12: RELEASE_RESULT
 - Hand-off port comparison (make handoff on run 12, runs/handoff_2.rst): the
   tile's op_index[109] and four neighbours differ from its netlist by 10.2
   to 15.6 ps (the pin wire above), and the top's scan_out[16] to [18] by
