@@ -8,8 +8,8 @@ DR-13 come from the review of the first plan and DR-14 to DR-18 from the
 review of the revised plan. Rows DR-19 to DR-24 were found while the
 specification was written, DR-25 by the four-state simulation, DR-26 to
 DR-28 in the top's layout runs 6 and 7, DR-29 in the hand-off read-back
-of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11, DR-32 in
-top runs 11 and 12.
+of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11, DR-32 and
+DR-33 in top runs 11 and 12.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -321,3 +321,17 @@ Bench runs are named as in the specification, section Names and figures.
        RTL change. Splitting the address net by group at placement would
        remove the chain itself, and is not done.
      - signoff timing at the top, run 12: setup +1.1 ps at SS
+   * - DR-33
+     - The tile's placer pulls each port's buffer toward its loads, up to
+       114 um from the pin on an 82 um tile (tile run 5: 73 of 429 inputs
+       over 30 um). The pin wire is then the top's driver's load, and the
+       tile's views count it again, so they read about 15 ps kinder on hold
+       than flat timing: flat shift hold -16.8 ps at SS on op_index[893]
+       into u_tile7 (run 12), which sign-off's view-based timing meets.
+     - serious
+     - Hold every port buffer beside its pin in the tile's placement
+       (flow/tile/repair_place.tcl, dd29fa0, in the main line from
+       4f95b9f). Top run 12 still holds tile run 5; the fix takes effect
+       when the tile, its views and the top are built again.
+     - tile trial 1 (runs/perm_tile_trial_1.rst); flat timing on a top
+       built on its views, not yet run

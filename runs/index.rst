@@ -371,6 +371,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations in the closing stage (41 min at 14 threads)
      - 35 cells added to run 11's
      - perm_top_route_8.rst, perm_top_signoff_9.txt, perm_top_signoff_9_first.txt
+   * - tile trial 1
+     - dd29fa0
+     - 2
+     - tile from an empty build folder with every port buffer held beside its pin; route, three ECO sessions, views, sign-off without --record
+     - +7.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, shift FF)
+     - 0
+     - 0 after 7 iterations (62 min at 10 threads)
+     - not compared
+     - perm_tile_trial_1.rst, perm_tile_trial_1_signoff.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

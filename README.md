@@ -195,7 +195,8 @@ Closed:
   final netlists, SLVT share (block 14.79%), the floorplan check (25 of
   25), idle power (3.1% of peak), the shift-mode drop (top 0.435%) and the
   capture pulses on the RTL and both final netlists pass.
-- `bash .ci/run` on a clean clone of CI_COMMIT: CI_RESULT.
+- `bash .ci/run` on a clean clone of 9fef766, with an empty HOME: 12
+  passed, 0 failed.
 - Hand-off on run 12 (make handoff at a944031): every view of both levels is
   written and read back (14 of 14 sessions pass at each level); the port
   comparison is open, below.
@@ -217,9 +218,17 @@ Open:
   port buffers for op_index[109] and its neighbours sit 89 to 114 um from
   their pins, and the views count that pin wire twice, so they are about
   15 ps kind on hold there. The fix holds every port buffer beside its pin
-  in the tile's placement (flow/tile/repair_place.tcl on branch
-  tile-port-buffers, dd29fa0), which rebuilds the tile, its views and the
-  top. TILE_TRIAL
+  in the tile's placement (flow/tile/repair_place.tcl, dd29fa0, taken into
+  the main line at 4f95b9f), which rebuilds the tile, its views and the top
+  (DR-33). Tile trial 1 built that branch's tile from an empty build
+  folder: every data input's buffer ends within 7.1 um of its pin, and
+  sign-off gives setup +7.8 ps and hold +3.1 ps, with every design check
+  passing and only the record check failing (its wire is 2.2% longer than
+  tile run 5's recorded figure)
+  (runs/perm_tile_trial_1.rst). No top has been built on its views yet, and
+  the databases in build/ still hold tile run 5, which `make` does not
+  rebuild for this change (the flow's placement stage does not depend on
+  its hook scripts), so the next runs start from an empty build folder.
 - A full `make signoff` from a clean checkout has not been run. Top run 12
   was built in build/ from run 9's synthesis and floorplan (0c3c961), run
   11's placement and routed stages (975d13c, 90550e3) and run 12's closing
