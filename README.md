@@ -220,12 +220,11 @@ Open:
   15 ps kind on hold there. The fix holds every port buffer beside its pin
   in the tile's placement (flow/tile/repair_place.tcl, dd29fa0, taken into
   the main line at 4f95b9f), which rebuilds the tile, its views and the top
-  (DR-33). Tile trial 1 built that branch's tile from an empty build
-  folder: every data input's buffer ends within 7.1 um of its pin, and
+  (DR-33). Tile trial 1 built the tile with that change from an empty
+  build folder: every data input's buffer ends within 7.1 um of its pin, and
   sign-off gives setup +7.8 ps and hold +3.1 ps, with every design check
   passing and only the record check failing (its wire is 2.2% longer than
-  tile run 5's recorded figure)
-  (runs/perm_tile_trial_1.rst). No top has been built on its views yet, and
+  tile run 5's recorded figure; runs/perm_tile_trial_1.rst). No top has been built on its views yet, and
   the databases in build/ still hold tile run 5, which `make` does not
   rebuild for this change (the flow's placement stage does not depend on
   its hook scripts), so the next runs start from an empty build folder.
@@ -234,8 +233,9 @@ Open:
   11's placement and routed stages (975d13c, 90550e3) and run 12's closing
   stage (f838432), each by make with the flow files of its commit, except one
   command of run 11's routed clock stage, which was run by hand with the make
-  recipe's environment; the tile is tile run 5's. The tile's flow takes about three hours and the top's about three
-  and a half, so one clean run spans more than a working session here.
+  recipe's environment; the tile is tile run 5's. The tile's flow takes
+  about three hours and the top's about three and a half, so one clean run
+  spans more than a working session here.
 - Hand-off port comparison (make handoff on run 12, runs/handoff_2.rst): the
   tile's op_index[109] and four neighbours differ from its netlist by 10.2
   to 15.6 ps (the pin wire above), and the top's scan_out[16] to [18] by
@@ -244,13 +244,16 @@ Open:
   12, in build/handoff/reports) pass: func drop at 1.25 times peak 0.464%
   (tile) and 0.811% (top) at SS, 0.500% and 0.835% at FF; worst top hold
   +5.4 ps (SS) and +2.6 ps (FF) in func, +5.4 and +6.3 ps in shift.
-- Tile-net report (make report-tile-nets, run 11): four nets read above 90%
-  of the 0.32 ns slew limit at SS in the report, which sign-off's slew check
-  does not list. Three are the scan_out port nets behind their output
-  buffers (up to 0.652 ns over 384 um to scan_out[15]) and one is a ring net
-  between neighbouring tiles (0.294 ns over 164 um, u_tile5 to u_tile4). The
-  difference from sign-off was not traced. The closing stage's own session
-  also reads six scan_out ports over its 300 ps margin and leaves them.
+- Tile-net report (make report-tile-nets on run 12): four nets read above
+  90% of the 0.32 ns slew limit at SS, which sign-off's slew check does not
+  list. Three are top output ports: the top's output buffers for
+  scan_out[5], [14] and [15] sit beside the tiles' scan_out pins and drive
+  279 to 384 um of wire to the ports on the west edge (up to 0.657 ns at
+  scan_out[15]). The fourth is a ring net between neighbouring tiles (0.296
+  ns over 164 um, u_tile5 to u_tile4). The scan_out nets need repeaters
+  along their length, which the top's repair did not insert; the closing
+  stage's own session also reads six scan_out ports over its 300 ps margin
+  and leaves them, since it edits no port net.
 - The routed stages each route every net again (46 and 41 minutes), because
   an incremental route of run 11's edits stopped at DRT-1231 on a register
   pin far from every new cell. The cause was not found.
