@@ -70,8 +70,9 @@ insertion of the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
 
 In this run the tiles' registers spread by 46 ps at SS. Those of u_tile0 and
 u_tile4 arrive about 12 ps after the top's own port registers, and those of
-u_tile1 and u_tile5 about 32 ps before them. The block is not signed off at
-these figures (see the README). The insertion of ring_clk and of the shift
+u_tile1 and u_tile5 about 32 ps before them. Top run 12 (f838432), the
+signed-off top, is run 11 with a buffer ahead of the clock pins of 12 merge
+registers, and these figures were not measured again on it. The insertion of ring_clk and of the shift
 clocks was not measured.
 
 Resets
@@ -383,7 +384,8 @@ Power and static drop
 ---------------------
 
 These figures are those of top run 11 (commit 90550e3) unless a row names
-another run. Peak power is the bench run test=peak (all eight groups
+another run. Top run 12 (f838432) gives the same peak power, static drop and
+IR-report drops to the digits shown. Peak power is the bench run test=peak (all eight groups
 permuting random data every cycle while the router solves a prefetched
 pattern) at TT in func mode. The drop limits are the shares of the
 specification's 3% at 1.25 times peak power, given in the Darningo-PERM
@@ -441,7 +443,7 @@ What was not run or checked
 ---------------------------
 
 The points below are read from the sign-off configuration of both levels,
-the top's last sign-off logs (run 11) and the tile's sign-off record (tile run
+the top's last sign-off logs (run 12) and the tile's sign-off record (tile run
 5). The timing and clock misses that sign-off did find are listed in the
 Darningo-PERM readme, section What is open, and are not repeated here.
 
@@ -464,7 +466,9 @@ Darningo-PERM readme, section What is open, and are not repeated here.
 - One set of RC rules serves both the slow and the fast corner, so the
   wire capacitance is the same at SS and FF (68.18 pF at the top).
 - Sign-off times the top with the tiles' Liberty views, not flat. The
-  project's flat timing across both levels does not pass on run 11.
+  project's flat timing across both levels does not pass on run 12: hold
+  fails by 1.0 ps at FF in func and 16.8 ps at SS in shift on lane inputs
+  (see the readme).
 - Fanout is not checked, because neither Liberty nor the SDC limits it.
 - core_rst_n and ring_rst_n are timed by set_max_delay alone, with no port
   budget.
@@ -478,7 +482,8 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   check covers. The chain-tail entry (the spine's held_data[1]_reg to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views of run 11 were read back without error, but their port
+- The hand-off views of run 12 were read back without error, but their port
   comparison fails at the tile on op_index[109] and four neighbours and at
-  the top at SS on scan_out[16] to [18] (see Timing views). No release
-  sign-off was run at the top, because the top is not signed off.
+  the top at SS on scan_out[16] to [18] (see Timing views). The release
+  sign-off at the top (``--release``) passes on run 12, which was not built
+  by one clean ``make signoff``.
