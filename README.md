@@ -195,8 +195,9 @@ Closed:
   final netlists, SLVT share (block 14.79%), the floorplan check (25 of
   25), idle power (3.1% of peak), the shift-mode drop (top 0.435%) and the
   capture pulses on the RTL and both final netlists pass.
-- `bash .ci/run` on a clean clone of 9fef766, with an empty HOME: 12
-  passed, 0 failed.
+- `bash .ci/run` on a clean clone of fea420b (with the tile's new port
+  buffer placement; later commits change only documents), with an empty
+  HOME: 12 passed, 0 failed.
 - Hand-off on run 12 (make handoff at a944031): every view of both levels is
   written and read back (14 of 14 sessions pass at each level); the port
   comparison is open, below.
