@@ -14,3 +14,6 @@ set ::env(CAP_MARGIN) 35
 # from their port buffers, placed beside the tiles, to the west edge, and read
 # up to 0.93 ns of slew at SS.
 set_max_transition 320 [all_outputs]
+
+# Repeaters on the output port nets that run far from their drivers
+source [file join [file dirname [info script]] port_repeaters.tcl]
