@@ -15,5 +15,5 @@ set ::env(CAP_MARGIN) 35
 # up to 0.93 ns of slew at SS.
 set_max_transition 320 [all_outputs]
 
-# Repeaters on the output port nets that run far from their drivers
-source [file join [file dirname [info script]] port_repeaters.tcl]
+# Repeaters on long nets to the output ports and between the tiles
+source [file join [file dirname [info script]] long_net_repeaters.tcl]
