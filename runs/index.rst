@@ -382,6 +382,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations (62 min at 10 threads)
      - not compared
      - perm_tile_trial_1.rst, perm_tile_trial_1_signoff.txt
+   * - tile 6
+     - b6153d3
+     - 2
+     - tile trial 1's database, taken into the main build folder; sign-off with --record gives SIGNOFF PASS, 27 passed
+     - +7.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, shift FF)
+     - 0
+     - 0 (as trial 1)
+     - 3,141
+     - perm_tile_trial_1.rst, perm_tile_signoff_4.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
