@@ -78,3 +78,7 @@ passed, lock included: setup +7.8 ps, hold +3.1 ps, power 10.996 mW at TT,
 wire 146,966 um, cell area 3,141 um2. Its figures are now the tile's rows
 of runs/signoff.csv, and its lines are in perm_tile_signoff_4.txt. Top run
 13 is built on this tile's views.
+
+.. image:: perm_tile_routed_6.png
+
+The routed tile of run 6 (trial 1), drawn by scripts/layout_picture.tcl.
