@@ -214,6 +214,43 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+# The tiles' shift-mode false paths, as in their views
+# In shift mode scan_en is held at 1, so every scan flop takes SI: no tile
+# functional input reaches a flop that the shift captures, and no tile
+# functional output is launched by one. The tile's views carry these paths as
+# false (flow/constraints/perm_tile_flow.sdc, under PERM_TIMING_VIEW), and
+# make shift-ports proves them on both final databases: every path from a
+# functional port in shift mode ends at a scan flop's D or a clock gate's
+# enable whose SE or test pin is on scan_en. The SDFH cell keeps one D hold
+# arc without a condition on SE, so a flat session that leaves these paths
+# timed reports hold on them (run 13: -5.9 ps at FF on op_index[408] into
+# u_tile3's operand buffer) where the views, and sign-off on them, report
+# none. The same paths are false here, at the same pins, and nowhere else.
+if {$mode eq "shift"} {
+  set shift_live {scan_in scan_out scan_en core_clk ring_clk shift_clk}
+  set functional_in {}
+  set functional_out {}
+  foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+      set port [regsub {\[.*} [lindex [split [get_full_name $pin] /] end] {}]
+      if {$port in $shift_live} continue
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        lappend functional_in $pin
+      } elseif {$direction eq "output"} {
+        lappend functional_out $pin
+      }
+    }
+  }
+  set shift_clocks [get_clocks -quiet shift_clk*]
+  if {![llength $functional_in] || ![llength $functional_out] || ![llength $shift_clocks]} {
+    error "shift false paths: [llength $functional_in] functional inputs, [llength $functional_out] outputs, [llength $shift_clocks] shift clocks"
+  }
+  set_false_path -through $functional_in -to $shift_clocks
+  set_false_path -from $shift_clocks -through $functional_out
+  step "false in shift, as in the views: [llength $functional_in] tile functional inputs into and [llength $functional_out] outputs from [llength $shift_clocks] shift clocks"
+}
+
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
