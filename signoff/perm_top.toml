@@ -89,9 +89,9 @@ reason = "held for the whole handshake; the core side loads it only on the synch
 
 [[crossing]]
 scheme = "other"
-from = ["u_spine_config.u_crossing.held_data[1]_reg", "u_tile*.scan_out"]
+from = ["u_spine_config.u_crossing.held_data[*]_reg", "u_tile*.scan_out"]
 to = ["scan_out"]
-reason = "the chains end on ring-tree flops; scan_out is read only in shift mode, where every flop runs on its group's shift clock"
+reason = "the chains end on ring-tree flops, among them one of the configuration crossing's held_data registers, whichever the placement-ordered stitch puts last (held_data[1] in run 12, held_data[0] in run 13); scan_out is read only in shift mode, where every flop runs on its group's shift clock"
 
 # Power workload: all groups permuting while the router solves a prefetch
 [power]
