@@ -9,7 +9,7 @@ review of the revised plan. Rows DR-19 to DR-24 were found while the
 specification was written, DR-25 by the four-state simulation, DR-26 to
 DR-28 in the top's layout runs 6 and 7, DR-29 in the hand-off read-back
 of the rebuilt tile, DR-30 and DR-31 in the top's runs 8 to 11, DR-32 and
-DR-33 in top runs 11 and 12.
+DR-33 in top runs 11 and 12, DR-34 in the tile-net report of top run 12.
 
 Bench runs are named as in the specification, section Names and figures.
 
@@ -331,7 +331,25 @@ Bench runs are named as in the specification, section Names and figures.
      - serious
      - Hold every port buffer beside its pin in the tile's placement
        (flow/tile/repair_place.tcl, dd29fa0, in the main line from
-       4f95b9f). Top run 12 still holds tile run 5; the fix takes effect
-       when the tile, its views and the top are built again.
-     - tile trial 1 (runs/perm_tile_trial_1.rst); flat timing on a top
-       built on its views, not yet run
+       4f95b9f). The flat session also sets the views' shift-mode false
+       paths at the tile pins (f1fcbba): run 12's and run 13's remaining
+       shift misses were lane inputs into scan flops' D pins in shift,
+       which the views carry as false and make shift-ports proves.
+     - tile run 6 (runs/perm_tile_trial_1.rst); top run 13: flat timing
+       passes in every mode and corner, func hold at the lane inputs +5.3
+       ps at FF at the boundary (runs/perm_top_route_9.rst)
+   * - DR-34
+     - Two-pin nets that cross the die: the top's output buffers for
+       scan_out sit beside the tiles' pins and drive up to 384 um to the
+       west-edge ports, and the ring nets between south-row tiles run 164
+       to 170 um. The repair at global route sizes the drivers up but
+       splits no wire: run 12 read 0.657 ns of slew at scan_out[15] and
+       0.296 ns on a ring net at SS (limit 0.32 ns), which sign-off's slew
+       check does not list, since no library limit reaches a port.
+     - moderate
+     - Repeaters before the first global route on every net with one
+       driving cell and one load, an output port or a tile input, longer
+       than 130 um (flow/top/long_net_repeaters.tcl, b6153d3).
+     - top run 13: 42 repeaters on 37 nets; worst output port slew 0.144
+       ns, worst net at a tile output pin 0.220 ns at SS (make
+       report-tile-nets)

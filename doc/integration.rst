@@ -47,10 +47,11 @@ insertion delay, so that their launching and capturing registers see the same
 edge as the block's port registers. The port registers lie within 50 ps of
 the mean arrival at every corner.
 
-The insertion delay of core_clk on the routed top (run 11, commit 975d13c,
-with the sign-off extraction, midway between early and late) is given below.
-The tiles' port registers are reached at their core_clk pin arrival plus the
-insertion of the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
+The insertion delay of core_clk on the routed top (top run 13, flow files of
+b6153d3, with sign-off's extraction, midway between early and late; make
+report-clock-insertion) is given below. The tiles' port registers are
+reached at their core_clk pin arrival plus the insertion of the tile's timing
+view (367.4 ps at SS, 215.5 ps at FF, tile run 6).
 
 .. list-table::
    :header-rows: 1
@@ -59,21 +60,19 @@ insertion of the tile's timing view (370.6 ps at SS, 217.8 ps at FF).
      - SS
      - FF
    * - The top's own port registers
-     - 661.9 ps
-     - 384.7 ps
+     - 660.8 ps
+     - 384.0 ps
    * - The spine's 27 register groups, means
-     - 620.0 to 661.9 ps
-     - 356.8 to 398.9 ps
+     - 629.9 to 675.4 ps
+     - 360.5 to 401.5 ps
    * - The tiles' registers
-     - 627.9 to 673.5 ps
-     - 363.2 to 404.1 ps
+     - 654.8 to 687.8 ps
+     - 377.5 to 409.5 ps
 
-In this run the tiles' registers spread by 46 ps at SS. Those of u_tile0 and
-u_tile4 arrive about 12 ps after the top's own port registers, and those of
-u_tile1 and u_tile5 about 32 ps before them. Top run 12 (f838432), the
-signed-off top, is run 11 with a buffer ahead of the clock pins of 12 merge
-registers, and these figures were not measured again on it. The insertion of ring_clk and of the shift
-clocks was not measured.
+In this run the tiles' registers spread by 33 ps at SS. Those of u_tile3 and
+u_tile7 arrive about 26 ps after the top's own port registers, and those of
+u_tile1 and u_tile5 about 5 ps before them. The insertion of ring_clk and of
+the shift clocks was not measured.
 
 Resets
 ------
@@ -234,7 +233,8 @@ across the die.
 
 The three tables below are generated. They were written by
 scripts/handoff/pin_map.py from the final database of top run 10 (commit
-6a41bef), and the final database of run 11 (90550e3) gives the same tables.
+6a41bef), and the final databases of run 11 (90550e3) and run 13 (b6153d3)
+give the same tables.
 You should not edit them by hand. To write them again from a
 routed or placed top, run ``make pin-map`` (set REPORT_ODB for a database
 other than the build's final top), which puts them in
@@ -383,9 +383,8 @@ sites.
 Power and static drop
 ---------------------
 
-These figures are those of top run 11 (commit 90550e3) unless a row names
-another run. Top run 12 (f838432) gives the same peak power, static drop and
-IR-report drops to the digits shown. Peak power is the bench run test=peak (all eight groups
+These figures are those of top run 13 (flow files of b6153d3, signed off
+at 1f51c41) and tile run 6 (dd29fa0). Peak power is the bench run test=peak (all eight groups
 permuting random data every cycle while the router solves a prefetched
 pattern) at TT in func mode. The drop limits are the shares of the
 specification's 3% at 1.25 times peak power, given in the Darningo-PERM
@@ -399,19 +398,19 @@ specification, section Power grid.
      - Measured
      - Limit
    * - Block power, test=peak, TT
-     - 97.69 mW, with each tile counted at the 10.98 mW of its own run
+     - 97.33 mW, with each tile counted at the 11.00 mW of its own run
      - recorded
    * - Idle power, test=idle
-     - 3.04 mW, 3.1% of peak
+     - 3.06 mW, 3.1% of peak
      - at most 15% of peak
    * - Static drop, top, func
-     - VDD 0.77%, VSS 0.70%
+     - VDD 0.76%, VSS 0.71%
      - at most 1.8%
    * - Static drop, tile, func
-     - passes (tile run 5, b57525c)
+     - VDD 0.42%, VSS 0.46%
      - at most 0.6%
    * - Static drop in shift mode, test=shift
-     - top 0.435% at 24.7 mW, tile 0.049%, together 0.484%
+     - top 0.382% at 24.8 mW, tile 0.047%, together 0.429%
      - within the same shares
 
 Timing views
@@ -443,13 +442,13 @@ What was not run or checked
 ---------------------------
 
 The points below are read from the sign-off configuration of both levels,
-the top's last sign-off logs (run 12) and the tile's sign-off record (tile run
-5). The timing and clock misses that sign-off did find are listed in the
-Darningo-PERM readme, section What is open, and are not repeated here.
+the top's sign-off logs of run 13 and the tile's of tile run 6. What is still
+open is listed in the Darningo-PERM readme, section What is open, and is not
+repeated here.
 
 - DRC was sampled. At the top the deck ran on 148 of the die's 740 windows,
   drawn by its seed, and the other 592 were not checked. In the tile it ran
-  on 36 of 72 windows. The 212,797 markers at the top (12,055 in the tile)
+  on 36 of 72 windows. The 213,930 markers at the top (12,142 in the tile)
   that fall in rules which stock ASAP7 blocks also break were not judged.
 - LVS traced the GDS's metal and vias to the cells' pins, because the ASAP7
   kit that the flow installs has no LVS deck. No device was extracted. At the
@@ -464,11 +463,13 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   and at the tile's 13 M6 supply pins of each net. No dynamic drop, no bump
   or package resistance and no electromigration were analysed.
 - One set of RC rules serves both the slow and the fast corner, so the
-  wire capacitance is the same at SS and FF (68.18 pF at the top).
+  wire capacitance is the same at SS and FF.
 - Sign-off times the top with the tiles' Liberty views, not flat. The
-  project's flat timing across both levels does not pass on run 12: hold
-  fails by 1.0 ps at FF in func and 16.8 ps at SS in shift on lane inputs
-  (see the readme).
+  project's flat timing across both levels passes on run 13 in every mode
+  and corner (setup +8.5 ps, hold +2.0 ps). In shift mode it leaves out, as
+  the views do, the paths into and out of the tiles' functional pins, which
+  make shift-ports proves false while scan_en is high; 2,331 top endpoints
+  then have no constrained path in shift.
 - Fanout is not checked, because neither Liberty nor the SDC limits it.
 - core_rst_n and ring_rst_n are timed by set_max_delay alone, with no port
   budget.
@@ -479,11 +480,12 @@ Darningo-PERM readme, section What is open, and are not repeated here.
   simulation through every chain of both final netlists.
 - The crossing check is structural. It does not search shift mode, and the
   top does not see the crossings inside the tiles, which the tile's own
-  check covers. The chain-tail entry (the spine's held_data[1]_reg to
+  check covers. The chain-tail entry (the spine's held_data registers to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views of run 12 were read back without error, but their port
-  comparison fails at the tile on op_index[109] and four neighbours and at
-  the top at SS on scan_out[16] to [18] (see Timing views). The release
-  sign-off at the top (``--release``) passes on run 12, which was not built
-  by one clean ``make signoff``.
+- The hand-off views of run 13 were read back without error. Their port
+  comparison passes at the tile at every corner and at the top at TT and
+  FF, and fails at the top's SS corner on scan_out[16] to [18] by up to
+  0.7 ps beyond its 10 ps tolerance (see Timing views). The release
+  sign-off (``--release``) passes at both levels on run 13, which was not
+  built by one clean ``make signoff``.

@@ -371,6 +371,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 after 7 iterations in the closing stage (41 min at 14 threads)
      - 35 cells added to run 11's
      - perm_top_route_8.rst, perm_top_signoff_9.txt, perm_top_signoff_9_first.txt
+   * - top 13
+     - b6153d3
+     - 2
+     - the whole top from an empty build folder by make on tile run 6; repeaters on long port and ring nets before global route; clock and hold stage, closing stage, GDS; full sign-off (first run failed only on the chain-tail crossing entry, 1f51c41)
+     - +5.4 (sign-off, SS)
+     - 0
+     - +2.0 (sign-off, FF)
+     - 0
+     - 0 after 7 iterations in each of the three routes (30 min first route at 14 threads)
+     - 4,351
+     - perm_top_route_9.rst, perm_top_signoff_10.txt, perm_top_signoff_10_first.txt
    * - tile trial 1
      - dd29fa0
      - 2
@@ -383,7 +394,7 @@ violations. A record of each run that decided something is beside this table.
      - not compared
      - perm_tile_trial_1.rst, perm_tile_trial_1_signoff.txt
    * - tile 6
-     - b6153d3
+     - dd29fa0 (flow), 30efcab (sign-off)
      - 2
      - tile trial 1's database, taken into the main build folder; sign-off with --record gives SIGNOFF PASS, 27 passed
      - +7.8 (sign-off, SS)
@@ -399,3 +410,7 @@ optimization iteration, to end the session; the router's violation count was
 still falling (8,616 after iteration 0). No routed database or GDS exists yet.
 
 The hand-off on top run 11 and tile run 5 is recorded in handoff_1.rst.
+The hand-off on top run 12 is recorded in handoff_2.rst, and on top run 13
+and tile run 6 in handoff_3.rst. The release runs of the sign-off command on
+tile run 6 and top run 13 are in perm_tile_release_2.txt and
+perm_top_release_2.txt.

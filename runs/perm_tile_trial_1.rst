@@ -72,8 +72,8 @@ Taken as tile run 6
 The trial's build folder was copied into this checkout's build folder
 (build/perm_tile), since the tile's flow files of dd29fa0 and of the main
 line are the same, and make finds it up to date. ``signoff run
-signoff/perm_tile.toml -j 2 --record`` at b6153d3 (the commits after dd29fa0
-change the top's flow and documents only) gives SIGNOFF PASS with 27 checks
+signoff/perm_tile.toml -j 2 --record``, started at 30efcab (the commits
+after dd29fa0 change the top's flow and documents only), gives SIGNOFF PASS with 27 checks
 passed, lock included: setup +7.8 ps, hold +3.1 ps, power 10.996 mW at TT,
 wire 146,966 um, cell area 3,141 um2. Its figures are now the tile's rows
 of runs/signoff.csv, and its lines are in perm_tile_signoff_4.txt. Top run

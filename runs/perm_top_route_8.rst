@@ -110,4 +110,4 @@ u_tile7, op_index[410] into u_tile3), where the tile's port buffers sit far
 from their pins and its views count that wire twice (run 11: -11.9 ps in
 func, -18.3 ps in shift).
 
-The routed top is in perm_top_routed.png (run 12).
+The routed top of run 12 is in perm_top_routed_12.png.

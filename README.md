@@ -12,20 +12,19 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **not released**. Both levels now pass the sign-off command.
-The tile: tile run 5, built from a clean build folder, gave SIGNOFF PASS with
-27 checks passed at b57525c (setup +3.4 ps, hold +3.7 ps), and the release
-run of the sign-off command passes it with 28 (cd97a72). The top: run 12 is
-run 11's routed top (flow files of 90550e3) taken through the new closing
-stage (flow/top/eco_close.tcl, f838432), which delays the clock of the late
-merge registers, buffers the far scan-enable pin and puts measured hold
-buffers on the lane inputs of u_tile0, u_tile4 and u_tile7. Its sign-off
-gives SIGNOFF PASS with 29 checks passed (setup +1.1 ps at SS, hold +2.6 ps at
-FF), and 30 with `--release`. Flat timing
-across both levels still fails on hold (-1.0 ps at FF in func, -16.8 ps at
-SS in shift) on lane inputs whose port buffers the tile placed far from
-their pins, and one `make signoff` from a clean checkout has not been run
-(see [What is open](#what-is-open)).
+The design is a **release candidate**, not yet released. Both levels pass
+the sign-off command on one build, each made by make from an empty build
+folder at pinned thread counts: tile run 6 (flow files of dd29fa0) gives
+SIGNOFF PASS with 27 checks passed (setup +7.8 ps, hold +3.1 ps), and top
+run 13 (flow files of b6153d3, on tile run 6's views) SIGNOFF PASS with 29
+(setup +5.4 ps at SS, hold +2.0 ps at FF, signed off at 1f51c41).
+`signoff run --release` passes at both levels on the same results (28 and 30
+checks passed, d9b226c). Flat timing across both levels passes in every mode and
+corner (setup +8.5 ps, hold +2.0 ps), and every own check of `make signoff`
+passes on these databases. The steps of `make signoff` were run one by one
+rather than as one `make signoff` from a clean checkout, and the hand-off's
+port comparison still fails on three scan outputs at SS (see
+[What is open](#what-is-open)).
 
 ## Targets and results
 
@@ -34,43 +33,45 @@ Sign-off figures are the sign-off command's own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block size | about 186,000 cells | 186,305 at synthesis (tile 20,993 x 8, spine 18,361); tile run 5 synthesized 21,012 | bffc869, runs/perm_tile_synthesis.rst; b57525c |
-| Setup, tile, sign-off, every mode and corner | 0 ps | +3.4 ps (before the timing step -1.8 ps) | b57525c, runs/perm_tile_route_2.rst |
-| Hold, tile, sign-off, every mode and corner | 0 ps | +3.7 ps (before the timing step -5.5 ps, shift FF) | b57525c |
-| Tile routing, LVS, DRC | clean | routing, LVS and DRC pass | b57525c |
-| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | ir passes | b57525c |
-| Tile power, test=peak, TT | recorded | 10.98 mW | b57525c, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | b57525c, runs/perm_tile_signoff_3.txt; cd97a72, runs/perm_tile_release_1.txt |
-| Setup, top, sign-off, SS | 0 ps | +1.1 ps (op_valid[4] into u_tile4); run 11: -15.9 ps on 8 beat paths from the merge router into the merge stage, which the closing stage mends by later clocks on 12 merge registers | f838432, runs/perm_top_route_8.rst |
-| Hold, top, sign-off, every mode | 0 ps | +2.6 ps at FF (op_valid[3] into u_tile3), +3.0 ps at TT, +5.4 ps at SS; run 11: -9.7 ps at FF on 3 lane inputs of u_tile0 and u_tile4 | f838432 |
-| Slew, top | 0.32 ns | pass, worst 0.264 ns at SS; run 11: 0.341 ns on clone_1_clock_gate_8/SE, now buffered midway | f838432 |
-| Port registers' clock arrival, top | within 50 ps of the mean | pass | f838432 |
-| Register clock pin slew, top, TT | at most 60 ps | pass (run 10: 99.5 ps on 4 pins) | f838432 |
-| Static IR drop, top | at most 1.8% (its share) | ir passes (VDD 0.77%, VSS 0.70% in sign-off's log) | f838432 |
-| Top routing, LVS | clean | routing and LVS pass | f838432 |
-| Top DRC | clean | pass (148 of 740 windows drawn) | f838432 |
-| Top power, test=peak, TT | recorded | 97.69 mW for the block | f838432, runs/signoff.csv |
-| Top detailed route and GDS | 0 violations | 0 after 7 iterations (48 min at 14 threads, run 11), 0 after 7 in the routed clock and hold stage (110 cells, 46 min, run 11) and 0 after 7 in the closing stage (35 cells, 41 min); each stage routes every net again; GDS written | 90550e3, f838432, runs/perm_top_route_8.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with --release, SIGNOFF PASS, 30 passed (run 11: SIGNOFF FAIL, 26 passed) | f838432, runs/perm_top_signoff_9.txt; a944031, runs/perm_top_release_1.txt |
-| Partitioned latency | at most 5 cycles | 5 | bench, b57525c |
-| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, b57525c |
-| Partitioned interval per group | 1 cycle | 1 | bench, b57525c |
-| Full-width interval | 16 / W = 8 cycles | 8 | bench, b57525c |
-| Mutants, tile | 85% of 30, 70% of 20 control | pass | b57525c |
-| Mutants, top | 85% of 30, 70% of 20 control | pass | f838432 |
+| Block size | about 186,000 cells | 186,305 at synthesis (tile 20,993 x 8, spine 18,361); tile run 6 synthesized 21,012, top run 13 20,418 cells at the top | bffc869, runs/perm_tile_synthesis.rst; dd29fa0, b6153d3 |
+| Setup, tile, sign-off, every mode and corner | 0 ps | +7.8 ps (tile run 5: +3.4 ps) | dd29fa0, runs/perm_tile_trial_1.rst |
+| Hold, tile, sign-off, every mode and corner | 0 ps | +3.1 ps (shift, FF) | dd29fa0 |
+| Tile routing, LVS, DRC | clean | routing, LVS and DRC pass (DRC drawn on 36 of 72 windows) | dd29fa0 |
+| Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.42%, VSS 0.46% | dd29fa0 |
+| Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | sign-off started at 30efcab, runs/perm_tile_signoff_4.txt; d9b226c, runs/perm_tile_release_2.txt |
+| Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
+| Hold, top, sign-off, every mode | 0 ps | +2.0 ps at FF (inside the spine's router), +7.7 ps at TT, +9.1 ps at SS; shift +26.7 ps at FF | b6153d3 |
+| Slew, top | 0.32 ns | pass, worst 0.294 ns at SS (_33000_/C1) | b6153d3 |
+| Slew at tile output pins and output ports, top, SS | within 90% of 0.32 ns | worst 0.220 ns (68.8%) on 2,456 tile output nets (make report-tile-nets); output ports at most 0.144 ns (run 12: 0.657 ns at scan_out[15]) | b6153d3, runs/perm_top_route_9.rst |
+| Port registers' clock arrival, top | within 50 ps of the mean | pass | b6153d3 |
+| Register clock pin slew, top, TT | at most 60 ps | pass | b6153d3 |
+| Static IR drop, top | at most 1.8% (its share) | VDD 0.76%, VSS 0.71% | b6153d3 |
+| Top routing, LVS | clean | routing and LVS pass | b6153d3 |
+| Top DRC | clean | pass (148 of 740 windows drawn) | b6153d3 |
+| Top power, test=peak, TT | recorded | 97.33 mW for the block | b6153d3, runs/signoff.csv |
+| Top detailed route and GDS | 0 violations | 0 after 7 iterations in each of the three routes (the first 30 min at 14 threads; the clock and hold stage and the closing stage each route every net again); GDS written | b6153d3, runs/perm_top_route_9.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with --release, SIGNOFF PASS, 30 passed (a first sign-off run failed only on the chain-tail crossing entry, mended at 1f51c41) | 1f51c41, runs/perm_top_signoff_10.txt; d9b226c, runs/perm_top_release_2.txt |
+| Partitioned latency | at most 5 cycles | 5 | bench, 1f51c41 |
+| Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 1f51c41 |
+| Partitioned interval per group | 1 cycle | 1 | bench, 1f51c41 |
+| Full-width interval | 16 / W = 8 cycles | 8 | bench, 1f51c41 |
+| Mutants, tile | 85% of 30, 70% of 20 control | pass | 30efcab |
+| Mutants, top | 85% of 30, 70% of 20 control | pass | 1f51c41 |
 | Mutant survivors | killed or proved | 5 of 6 proved equal to the RTL (make formal-mutants); request_seen in the crossing differs, within the interface's delivery bound | b57525c |
-| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | f838432 |
-| Tile utilization | 52% | outline at 52%; 56.9% of the core after layout | e72915f, make own-floorplan |
-| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | b57525c, f838432 |
+| Coverage, top | 90% lines and branches or 85% toggles | pass (3 of 3 items) | 1f51c41 |
+| Tile utilization | 52% | outline at 52%; 56.5% of the core after layout | e72915f, make own-floorplan on tile run 6 |
+| Die area | tile at most 6,000 um2, top at most 70,900 um2 | tile 5,939.3 um2, top 69,549 um2 | dd29fa0, b6153d3 |
 | Channels between tiles | at most 12 um | 8.208 um | 619ead4 |
 | Die aspect | about 2:1 | 363.3 x 191.4 um, 1.90:1 | 619ead4 |
-| SLVT share | at most 28% of cells | tile 15.69%, top 10.05%, block 14.79% (make own-slvt) | f838432 |
-| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | f838432 |
-| Idle power | at most 15% of peak | 3.04 mW, 3.1% of the 97.69 mW peak | f838432, make own-idle-power |
-| Shift-mode IR drop | within the shares | tile 0.049%, top 0.435% at 24.7 mW, together 0.485% | f838432, make own-shift-ir |
-| Flat timing across levels | 0 ps | setup met in every mode (+4.9 ps at SS); func hold -1.0 ps (FF), met at SS and TT; shift hold -16.8 ps (SS), -15.7 ps (TT), -15.9 ps (FF) on lane inputs whose pin wire the tile's views count twice; run 11: setup -15.9 ps, func hold -11.9 ps, shift hold -18.3 ps | f838432, make flat-timing |
-| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | f838432, make scan-shift-final |
-| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass (RTL, 0c3c961, not rerun since); capture pulses pass on the RTL and the final tile and top netlists (f838432) | 0c3c961, f838432 |
+| SLVT share | at most 28% of cells | tile 15.81%, top 9.90%, block 14.89% (make own-slvt) | b6153d3 |
+| Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | b6153d3 |
+| Idle power | at most 15% of peak | 3.06 mW, 3.1% of the 97.33 mW peak | b6153d3, make own-idle-power |
+| Shift-mode IR drop | within the shares | tile 0.047%, top 0.382% at 24.8 mW, together 0.429% | b6153d3, make own-shift-ir |
+| Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway: -5.9 ps at FF); run 12: func hold -1.0 ps | f1fcbba on b6153d3's databases, make flat-timing |
+| Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
+| Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
+| Hand-off port comparison | within 1% of the clock period | tile passes at every corner (worst 2.3 ps; run 12: 15.6 ps); top passes at TT and FF, fails at SS on scan_out[16] to [18] (10.2 to 10.7 ps, view later) | d9b226c, runs/handoff_3.rst |
 
 ## Using this repository
 
@@ -95,7 +96,7 @@ Other targets:
 | `make model` | the reference model's tests |
 | `make tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | the tile flow, in build/perm_tile; the ECO has three sessions on the routed tile (edits with a full route, slew swaps, last setup and hold) |
 | `make tile-abstract` | the finished tile and its views: LEF, and Liberty at slow, typical and fast, one corner and input slew a session, with the derate inside the tile added to each input's setup and hold tables |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-clock-eco`, `top-eco`, `top-final` | the top flow, in build/perm_top; `top-grt` stops at global route to judge a run; `top-clock-eco` sets each tile's clock and repairs hold on the routed top, then routes the top again on its kept global route; `top-eco` closes the routed top (flow/top/eco_close.tcl): SLVT swaps of failing paths and slow edges, then a buffer ahead of each late capture register's clock pin, a buffer midway on far pins over the slew limit and measured hold chains at tile pins, and routes it again |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-clock-eco`, `top-eco`, `top-final` | the top flow, in build/perm_top; before the first global route, repeaters split every net from one cell to an output port or a tile input that runs over 130 um (flow/top/long_net_repeaters.tcl); `top-grt` stops at global route to judge a run; `top-clock-eco` sets each tile's clock and repairs hold on the routed top, then routes the top again on its kept global route; `top-eco` closes the routed top (flow/top/eco_close.tcl): SLVT swaps of failing paths and slow edges, then a buffer ahead of each late capture register's clock pin, a buffer midway on far pins over the slew limit and measured hold chains at tile pins, and routes it again |
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
@@ -155,112 +156,89 @@ Closing note for this stop. Figures name the commit whose files made the run.
 Closed:
 
 - RTL freeze, declared above at c547882, with coverage in CI.
-- The tile is signed off. Tile run 5 rebuilt it from a clean build folder at
-  pinned thread counts, and a timing step after the ECO's full route gave
-  SIGNOFF PASS with 27 checks passed at b57525c: setup +3.4 ps, hold +3.7 ps
-  (runs/perm_tile_route_2.rst, runs/perm_tile_signoff_3.txt). `signoff run
-  signoff/perm_tile.toml --release` on the same results gives SIGNOFF PASS
-  with 28 checks passed (cd97a72, runs/perm_tile_release_1.txt).
-- The top passes the sign-off command. Top run 12 takes run 11's routed top
-  through the new closing stage of `make top-eco` (flow/top/eco_close.tcl,
-  f838432) and routes it again with 0 violations. `signoff run
-  signoff/perm_top.toml` gives SIGNOFF PASS with 29 checks passed: setup
-  +1.1 ps at SS, hold +2.6 ps at FF, slew, routing, LVS, DRC (148 of 740
-  windows), IR (VDD 0.77%, VSS 0.70%), power (97.69 mW), gatesim, equiv,
-  bench, coverage, mutants, crossings, clocks and port-register skew
-  (runs/perm_top_route_8.rst, runs/perm_top_signoff_9.txt). A first sign-off
-  run of the same results failed only on run 11's two pending rows, which
-  were still listed after their items passed (runs/perm_top_signoff_9_first.txt).
-- `signoff run signoff/perm_top.toml --release` on run 12 gives SIGNOFF
-  PASS with 30 checks passed, its figures equal to those recorded in
-  runs/signoff.csv (a944031, runs/perm_top_release_1.txt). It was made on
-  run 12's results, not on those of a clean `make signoff`.
-- The beat paths of DR-32 (run 11: setup -15.9 ps on 8 endpoints). The
-  closing stage delays the clock of the 12 late merge registers by a buffer
-  ahead of each clock pin, where their outputs have 600 ps of setup slack,
-  and buffers the scan inputs of the six whose hold that cost. Sign-off's
-  worst beat path is now +6.0 ps.
-- The slew on clone_1_clock_gate_8/SE (run 11: 0.341 ns). A buffer midway on
-  the 157 um net; the worst pin is now 0.264 ns at SS.
-- Hold at the lane inputs (run 11: -9.7 ps at FF on 3 endpoints). The
-  closing stage tries nine buffer chains at each tile pin within 1 ps of
-  hold and keeps the one with the most margin of setup and hold; u_tile0's
-  op_valid took a BUFx2 at LVT then a BUFx4f at SLVT.
-- The full-width control loop (DR-31), fixed in run 11 by holding its 23
-  gates on the spine's centre line for global placement (90550e3,
-  runs/perm_top_route_7.rst).
-- The register clock pin slew (run 10: 99.5 ps at TT), fixed in run 11 by
-  feeding a distant copy of a leaf buffer from one level higher.
-- Own checks on run 12 (f838432): the scan shift through every chain of both
-  final netlists, SLVT share (block 14.79%), the floorplan check (25 of
-  25), idle power (3.1% of peak), the shift-mode drop (top 0.435%) and the
-  capture pulses on the RTL and both final netlists pass.
-- `bash .ci/run` on a clean clone of fea420b (with the tile's new port
-  buffer placement; later commits change only documents), with an empty
-  HOME: 12 passed, 0 failed.
-- Hand-off on run 12 (make handoff at a944031): every view of both levels is
-  written and read back (14 of 14 sessions pass at each level); the port
-  comparison is open, below.
-- The integration notes give the pin map by edge and layer (generated by
-  `make pin-map`), the supply bumps, power and drop, and what was not run or
-  checked (5b85b2b).
+- The tile is signed off on tile run 6, which make built from an empty build
+  folder with the tile flow files of dd29fa0 (the main line's since), every
+  port buffer held beside its pin (DR-33). `signoff run
+  signoff/perm_tile.toml --record` gives SIGNOFF PASS with 27 checks passed:
+  setup +7.8 ps, hold +3.1 ps, power 11.00 mW, IR VDD 0.42% and VSS 0.46%
+  (runs/perm_tile_trial_1.rst, runs/perm_tile_signoff_4.txt), and with
+  `--release` SIGNOFF PASS with 28 (runs/perm_tile_release_2.txt).
+- The top is signed off on top run 13, which make built from an empty build
+  folder with the flow files of b6153d3 on tile run 6's views, with no stage
+  run by hand (runs/perm_top_route_9.rst). `signoff run
+  signoff/perm_top.toml --record` at 1f51c41 gives SIGNOFF PASS with 29
+  checks passed: setup +5.4 ps at SS, hold +2.0 ps at FF, slew (worst 0.294
+  ns), routing, LVS, DRC (148 of 740 windows), IR (VDD 0.76%, VSS 0.71%),
+  power (97.33 mW), gatesim, equiv, bench, coverage, mutants, crossings,
+  clocks and port-register skew (runs/perm_top_signoff_10.txt). With
+  `--release` it gives SIGNOFF PASS with 30 (d9b226c,
+  runs/perm_top_release_2.txt).
+  The first sign-off run of these results failed only its crossings check:
+  the placement-ordered stitch had put the configuration crossing's
+  held_data[0] register last on chain 19, and the chain-tail entry named
+  held_data[1]; it now names every held_data register
+  (runs/perm_top_signoff_10_first.txt).
+- Flat timing across both levels (make flat-timing, f1fcbba, on run 13's
+  sign-off extraction) passes in every mode and corner: setup +8.5 ps at SS,
+  hold +2.0 ps at FF (run 12: -1.0 ps in func, -16.8 ps in shift). In func
+  and capture the lane inputs now meet hold with +5.3 ps at the tile
+  boundary, with the tile's port buffers at their pins. In shift the flat
+  session leaves out, as the tiles' views do, the paths into and out of the
+  tiles' functional pins, which make shift-ports proves false while scan_en
+  is high; timed anyway through the SDFH cell's one D hold arc without an SE
+  condition, they read -5.9 ps at FF, and run 12's shift misses were of this
+  class. signoff/pending is empty.
+- Slew at the tiles' output pins and at the ports (DR-34): make
+  report-tile-nets on run 13 finds none of 2,456 tile output nets above 90%
+  of the 0.32 ns limit at SS (worst 0.220 ns), and the output ports read at
+  most 0.144 ns (run 12: 0.657 ns at scan_out[15], 0.296 ns on a ring net).
+  Repeaters before the first global route split 37 such nets (42 cells).
+- The own checks of `make signoff` on run 13 pass: make own-checks 8 of 8
+  (idle power 3.1% of peak, shift-mode drop 0.429% together, SLVT share
+  14.89% of the block, floorplan 25 of 25, four-state, capture pulses on the
+  RTL and both final netlists, the W = 8 mutant tests; the clock-path slew
+  check does not apply, since no SDC limits clock-path slew), make
+  shift-ports at both levels, make scan-shift-final (tile 2 of 2, top 20 of
+  20 chains), make flat-timing, and make ir-hold-reports (8 drop runs and 8
+  hold reports: func drop at 1.25 times peak 0.457% tile and 0.804% top at
+  SS, 0.495% and 0.828% at FF; worst top hold +9.1 and +2.0 ps in func,
+  +66.1 and +26.7 ps in shift).
+- Hand-off on run 13 (make handoff at d9b226c, runs/handoff_3.rst): every
+  view of both levels is written and read back, and the tile's port
+  comparison passes at every corner (worst 2.3 ps; run 12: 15.6 ps on
+  op_index[109]).
+- The integration notes give run 13's clock insertion, power and drop, the
+  pin map by edge and layer (`make pin-map`; run 13 gives the same tables),
+  the supply bumps, and what was not run or checked.
 - Mutant survivors: make formal-mutants proves five of the six survivors
   equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
+- CI_BULLET
 
 Open:
 
-- Flat timing (make flat-timing on run 12, f838432, in signoff/pending):
-  setup passes in every mode (+4.9 ps at SS; run 11 -15.9 ps). Hold fails by
-  1.0 ps at FF in func and capture (op_index[97] into u_tile0's operand
-  buffer, and u_tile1's beat_out_data[30] into the spine router) and by
-  16.8 ps at SS, 15.7 ps at TT and 15.9 ps at FF in shift (op_index[893]
-  into u_tile7). Sign-off's view-based timing meets these paths. The tile's
-  port buffers for op_index[109] and its neighbours sit 89 to 114 um from
-  their pins, and the views count that pin wire twice, so they are about
-  15 ps kind on hold there. The fix holds every port buffer beside its pin
-  in the tile's placement (flow/tile/repair_place.tcl, dd29fa0, taken into
-  the main line at 4f95b9f), which rebuilds the tile, its views and the top
-  (DR-33). Tile trial 1 built the tile with that change from an empty
-  build folder: every data input's buffer ends within 7.1 um of its pin, and
-  sign-off gives setup +7.8 ps and hold +3.1 ps, with every design check
-  passing and only the record check failing (its wire is 2.2% longer than
-  tile run 5's recorded figure; runs/perm_tile_trial_1.rst). No top has been built on its views yet, and
-  the databases in build/ still hold tile run 5, which `make` does not
-  rebuild for this change (the flow's placement stage does not depend on
-  its hook scripts), so the next runs start from an empty build folder.
-- A full `make signoff` from a clean checkout has not been run. Top run 12
-  was built in build/ from run 9's synthesis and floorplan (0c3c961), run
-  11's placement and routed stages (975d13c, 90550e3) and run 12's closing
-  stage (f838432), each by make with the flow files of its commit, except one
-  command of run 11's routed clock stage, which was run by hand with the make
-  recipe's environment; the tile is tile run 5's. The tile's flow takes
-  about three hours and the top's about three and a half, so one clean run
-  spans more than a working session here.
-- Hand-off port comparison (make handoff on run 12, runs/handoff_2.rst): the
-  tile's op_index[109] and four neighbours differ from its netlist by 10.2
-  to 15.6 ps (the pin wire above), and the top's scan_out[16] to [18] by
-  10.2 to 10.6 ps at SS (the view later, so pessimistic; not traced); TT and
-  FF pass at the top. The IR and hold reports (make ir-hold-reports on run
-  12, in build/handoff/reports) pass: func drop at 1.25 times peak 0.464%
-  (tile) and 0.811% (top) at SS, 0.500% and 0.835% at FF; worst top hold
-  +5.4 ps (SS) and +2.6 ps (FF) in func, +5.4 and +6.3 ps in shift.
-- Tile-net report (make report-tile-nets on run 12): four nets read above
-  90% of the 0.32 ns slew limit at SS, which sign-off's slew check does not
-  list. Three are top output ports: the top's output buffers for
-  scan_out[5], [14] and [15] sit beside the tiles' scan_out pins and drive
-  279 to 384 um of wire to the ports on the west edge (up to 0.657 ns at
-  scan_out[15]). The fourth is a ring net between neighbouring tiles (0.296
-  ns over 164 um, u_tile5 to u_tile4). The scan_out nets need repeaters
-  along their length, which the top's repair did not insert; the closing
-  stage's own session also reads six scan_out ports over its 300 ps margin
-  and leaves them, since it edits no port net.
-- The routed stages each route every net again (46 and 41 minutes), because
-  an incremental route of run 11's edits stopped at DRT-1231 on a register
-  pin far from every new cell. The cause was not found.
-- The closing stage's setup margins are thin: +1.1 ps (op_valid[4] into
-  u_tile4) to +7.4 ps on the five worst paths at SS, and its hold margin at
-  the lane inputs +2.6 ps at FF.
+- One `make signoff` from a clean checkout has not been run as one command,
+  so release 1.0 is not declared. Tile run 6
+  was built by make from an empty build folder in a second checkout, whose
+  tile flow files are the main line's, and copied into this one; the top was
+  built by `make top-place` and `make top-final` from an empty build folder;
+  the sign-off runs and the own checks of `make signoff` then ran as their
+  own commands, some side by side. The tile takes about three hours, the top
+  two and a half, and sign-off with the own checks about two more, which is
+  longer than a working session here.
+- Hand-off port comparison at the top's SS corner: scan_out[16] to [18]
+  read their latest clock-to-output 10.2 to 10.7 ps later in the view than
+  in the netlist, against a 10 ps tolerance (the same three ports since run
+  10). Every output of the top is 8 to 9 ps later in the view at SS, a
+  common offset whose cause was not traced. TT and FF pass.
+- The margins are thin: top setup +5.4 ps at SS (op_index[833] into
+  u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
+- In shift, flat timing leaves 2,331 top endpoints without a constrained
+  path, those reached only through the tiles' functional pins, as the
+  view-based timing does.
+- The routed stages each route every net again, because an incremental
+  route of run 11's edits stopped at DRT-1231 on a register pin far from
+  every new cell. The cause was not found.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
