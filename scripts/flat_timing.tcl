@@ -214,18 +214,11 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-# The tiles' shift-mode false paths, as in their views
-# In shift mode scan_en is held at 1, so every scan flop takes SI: no tile
-# functional input reaches a flop that the shift captures, and no tile
-# functional output is launched by one. The tile's views carry these paths as
-# false (flow/constraints/perm_tile_flow.sdc, under PERM_TIMING_VIEW), and
-# make shift-ports proves them on both final databases: every path from a
-# functional port in shift mode ends at a scan flop's D or a clock gate's
-# enable whose SE or test pin is on scan_en. The SDFH cell keeps one D hold
-# arc without a condition on SE, so a flat session that leaves these paths
-# timed reports hold on them (run 13: -5.9 ps at FF on op_index[408] into
-# u_tile3's operand buffer) where the views, and sign-off on them, report
-# none. The same paths are false here, at the same pins, and nowhere else.
+# Set the tiles' shift-mode false paths, as in their views
+# While scan_en is high every scan flop takes SI, so the paths into and out
+# of a tile's functional pins are false in shift, as make shift-ports proves.
+# The views leave them out, and the SDFH cell's one D hold arc without an SE
+# condition would otherwise be timed here alone (run 13: -5.9 ps at FF).
 if {$mode eq "shift"} {
   set shift_live {scan_in scan_out scan_en core_clk ring_clk shift_clk}
   set functional_in {}

@@ -1,24 +1,10 @@
-# Repeaters on long two-pin nets at the tiles' pins and the output ports
-# Top run 12 (runs/perm_top_route_8.rst, tile-net report at SS):
-# - the output buffers of scan_out[5], [14] and [15] sit beside the tiles'
-#   scan_out pins and drive 279 to 384 um of wire to their ports on the west
-#   edge, up to 0.657 ns of slew against the 0.32 ns limit. The repair at
-#   global route sized those buffers up but split no wire, and no library
-#   limit reaches a port in the sign-off modes;
-# - the ring nets between neighbouring tiles of the south row run 164 to
-#   170 um from the buffer beside one tile's ring output to the next tile's
-#   ring input, up to 0.296 ns, within 10% of the limit.
-# This step splits each net with one driving cell and one load, an output
-# port or a tile's input pin, whose load lies more than PERM_REPEATER_SEGMENT_UM
-# from its driver, into equal segments with a repeater at each joint. The
-# repeaters of a port net lie on the straight line from driver to port; the
-# ports and their drivers lie in the spine's rows, so the line stays in the
-# spine. The repeaters of a tile input net keep the driver's row, which
-# lies in the spine beside the tiles' edge, and step along it towards the
-# load. The legalization after the global route's repair moves each
-# repeater to a free site nearby.
-# Sourced by pre_grt.tcl, before the first global route.
+# Repeaters on long two-pin nets
 
+# Split long port and tile-to-tile nets
+# The repair at global route sizes the driver of such a net but never splits
+# its wire, and no library limit reaches an output port. In run 12 the
+# scan_out nets ran up to 384 um to the west edge (0.657 ns of slew at SS)
+# and the ring nets between south-row tiles 164 um (0.296 ns).
 set perm_repeater_segment_um [expr {[info exists ::env(PERM_REPEATER_SEGMENT_UM)] ? $::env(PERM_REPEATER_SEGMENT_UM) : 130.0}]
 set perm_repeater_cell BUFx4_ASAP7_75t_R
 
@@ -35,7 +21,7 @@ proc perm_long_net_repeaters {segment_um cell_name} {
   if {[[ord::get_db] findMaster $cell_name] eq "NULL"} {
     error "long net repeaters: no master $cell_name"
   }
-  # Collect first, since each insertion makes new nets
+  # Collect the nets first, because each insertion makes new ones
   set jobs {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -93,8 +79,9 @@ proc perm_long_net_repeaters {segment_um cell_name} {
       error "long net repeaters: no single load $load_name"
     }
     incr nets
-    # From the driver towards the load: each new repeater takes over the
-    # load, so the chain runs driver, first repeater, ..., last repeater, load
+    # Insert from the driver towards the load
+    # Each new repeater takes over the load, so the first one ends nearest the
+    # driver. A tile input's repeaters keep the driver's row in the spine.
     for {set k 1} {$k < $segments} {incr k} {
       set f [expr {double($k) / $segments}]
       set x [expr {($dx + $f * ($lx - $dx)) / $dbu}]
