@@ -47,9 +47,9 @@ insertion delay, so that their launching and capturing registers see the same
 edge as the block's port registers. The port registers lie within 50 ps of
 the mean arrival at every corner.
 
-The insertion delay of core_clk on the routed top (top run 13, flow files of
-b6153d3, with sign-off's extraction, midway between early and late; make
-report-clock-insertion) is given below. The tiles' port registers are
+The table below gives the insertion delay of core_clk on the routed top of
+run 13 (make report-clock-insertion on sign-off's extraction, midway between
+early and late). The tiles' port registers are
 reached at their core_clk pin arrival plus the insertion of the tile's timing
 view (367.4 ps at SS, 215.5 ps at FF, tile run 6).
 
@@ -383,11 +383,11 @@ sites.
 Power and static drop
 ---------------------
 
-These figures are those of top run 13 (flow files of b6153d3, signed off
-at 1f51c41) and tile run 6 (dd29fa0). Peak power is the bench run test=peak (all eight groups
-permuting random data every cycle while the router solves a prefetched
-pattern) at TT in func mode. The drop limits are the shares of the
-specification's 3% at 1.25 times peak power, given in the Darningo-PERM
+These figures are those of top run 13 (flow files of b6153d3, signed off at
+1f51c41) and tile run 6 (dd29fa0). Peak power is the bench run test=peak
+(all eight groups permuting random data every cycle while the router solves
+a prefetched pattern) at TT in func mode. The drop limits are the shares of
+the specification's 3% at 1.25 times peak power, given in the Darningo-PERM
 specification, section Power grid.
 
 .. list-table::

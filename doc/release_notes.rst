@@ -12,14 +12,15 @@ built at SLICE_WIDTH = 2.
 Verdict
 -------
 
-Release 1.0 is **not declared**. Every check passes on one build, tile run 6
-and top run 13, each made by make from an empty build folder: the sign-off
-command at both levels, with and without ``--release``, flat timing across
-both levels in every mode and corner, and every own check of ``make
-signoff``. The steps of ``make signoff`` were run one by one on these
-databases rather than as one ``make signoff`` from a clean checkout, which
-takes longer than a working session here, so the results are a release
-candidate.
+Release 1.0 is **not declared**. Every check of ``make signoff`` passes on
+one build, tile run 6 and top run 13, each made by make from an empty build
+folder: the sign-off command at both levels, with and without ``--release``,
+flat timing across both levels in every mode and corner, and every own check
+of ``make signoff``. The steps of ``make signoff`` were run one by one on
+these databases rather than as one ``make signoff`` from a clean checkout,
+which takes about eight hours, so the results are a release candidate. The
+hand-off's port comparison fails at the top's SS corner (see the known
+limitations).
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +46,14 @@ every mode and corner: setup +8.5 ps at SS, hold +2.0 ps at FF.
 Building the release
 --------------------
 
-Every result can be rebuilt by make from the committed files. Tile run 6
+Every result was built by make from the committed files, one stage at a
+time. Tile run 6
 and top run 13 were each made by make from an empty build folder, with no
 step run by hand; the tile was built in a second checkout whose tile flow
 files are those of the main line. You need the tools that the README lists,
 the sign-off command among them. On a machine with 15 cores and 48 GB of
 memory the tile takes about three hours, the top about two and a half hours
-from synthesis to GDS, the top's sign-off about 35 minutes and the own
+from synthesis to GDS, each sign-off about half an hour and the own
 checks about two hours run one after another.
 
 .. list-table::
@@ -73,7 +75,7 @@ checks about two hours run one after another.
      - the hand-off views below, in build/handoff, each read back once
    * - ``signoff run signoff/perm_tile.toml --release`` and the same for
        perm_top
-     - the release bars, with nothing left open
+     - the sign-off command's release checks, which fail on any open item
 
 The thread counts are pinned in the flow makefiles, because the placer, the
 tree builder and the router give other results at another count.

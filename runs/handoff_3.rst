@@ -7,14 +7,15 @@ final databases of top run 13 (flow files of b6153d3) and tile run 6
 at each corner, the SDC of func, shift and capture, and the scan chain
 description. Every view was read back (LEF and Liberty into OpenROAD, each
 mode's SDC with the netlist and SPEF into OpenSTA at each corner), and every
-read-back session passes at both levels.
+read-back session passes, 14 of 14 at each level (the abstract, the
+layout, and each mode at each corner with a mended session a mode).
 
 The port comparison times each level's ports from its view pair and from its
 netlist, with a tolerance of 1% of the port's clock period (10 ps at
 core_clk). It passes at the tile at every corner, where run 12's tile (tile
 run 5) failed on op_index[109] and its neighbours by up to 15.6 ps: with the
 port buffers beside the pins, the views no longer count the pin wire twice.
-At the top it fails at SS on the same three ports as in runs 10 to 12, so
+At the top it fails at SS on the same three ports as in runs 11 and 12, so
 make handoff ended with an error after writing every record.
 
 .. list-table::
@@ -52,16 +53,16 @@ make handoff ended with an error after writing every record.
      - PASS
 
 At the top, every lane input agrees within 1.4 ps and every lane output
-within 9.1 ps at SS; every output's latest clock-to-output is 8 to 9 ps later
-in the view than in the netlist at SS, a common offset whose cause was not
-traced, and scan_out[16] to [18] are the three where it passes 10 ps. The
-view is later there, so it is pessimistic for setup and, through the early
-view, about as much kinder for hold (+9.2 ps on scan_out[19]'s earliest,
+within 9.1 ps at SS. Every output's latest clock-to-output is 8 to 9 ps
+later in the view than in the netlist at SS, a common offset whose cause was
+not traced, and scan_out[16] to [18] are the three where it passes 10 ps.
+The late view is pessimistic there for setup, and the early view is
+optimistic for hold by about as much (+9.2 ps on scan_out[19]'s earliest,
 within the tolerance).
 
 The IR and hold reports (``make -f flow/checks.mk ir-hold-reports
 CHECKS_THREADS=2``, on the same databases) ended with ``ir_hold_reports:
-PASS 8 drop runs and 8 hold reports``. Its summary and reports are in
+PASS 8 drop runs and 8 hold reports``. Their summary and reports are in
 build/handoff/reports.
 
 .. list-table::

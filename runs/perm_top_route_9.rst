@@ -1,11 +1,11 @@
 Top run 13: the whole top again, on tile run 6
-=============================================
+==============================================
 
 Run 12 (perm_top_route_8.rst) passed sign-off on tile run 5's views, but
-flat timing across both levels failed hold in shift (-16.8 ps at SS on
-op_index[893] into u_tile7) and by 1.0 ps at FF in func, and the tile-net
-report read three scan_out port nets at up to 0.657 ns of slew and a ring net
-between tiles at 0.296 ns, within 10% of the 0.32 ns limit. Run 13 builds the
+flat timing failed hold in shift (-16.8 ps at SS, op_index[893] into
+u_tile7) and in func (-1.0 ps at FF). The tile-net report read up to 0.657 ns
+of slew on three scan_out nets, and 0.296 ns, above 90% of the 0.32 ns
+limit, on a ring net between tiles. Run 13 builds the
 top from an empty build folder by make (``make top-place``, then ``make
 top-final``, 14 threads, flow files of b6153d3) on tile run 6, the tile whose
 port buffers sit beside their pins (DR-33, perm_tile_trial_1.rst). The tile's
@@ -16,7 +16,8 @@ stage was run by hand.
 Changes in the flow
 -------------------
 
-- Tile run 6 and its views (4f95b9f, DR-33).
+- Tile run 6 and its views (dd29fa0, taken into the main line at 4f95b9f,
+  DR-33).
 - flow/top/long_net_repeaters.tcl, sourced by pre_grt.tcl before the first
   global route (7cc6a51, b6153d3, DR-34). Every net with one driving cell and
   one load, an output port or a tile input pin, whose load lies more than
@@ -58,7 +59,7 @@ Stages
      - 4,442 um2
      - 4,351 um2
    * - Wall time, synthesis to GDS
-     - about 4.5 h over several sessions
+     - about 4.5 h, not in one run
      - 2 h 36 min (14:32 to 17:08)
 
 The hold repair at global route needed a third of run 12's buffers: with the
@@ -73,7 +74,8 @@ failed one check, crossings: the placement-ordered scan stitch had put
 u_spine_config.u_crossing.held_data[0]_reg last on chain 19, where run 12
 had held_data[1]_reg, and the [[crossing]] entry for the chain tails named
 the latter. The entry now names every held_data register (1f51c41); a
-``--only crossings`` run on a copy of the configuration passed first. Every
+``--only crossings`` run on a copy of the configuration passed first
+(``PASS  crossings    9 of 9 items passed``). Every
 other check passed. ``signoff run signoff/perm_top.toml -j 8 --record`` then
 gave (perm_top_signoff_10.txt)::
 
@@ -119,7 +121,7 @@ Flat timing
 ``make flat-timing`` on the first sign-off run's SPEF (f1fcbba's parent,
 the script as in run 12) passed func and capture at every corner (setup
 +8.5 ps, hold +2.0 ps at FF; run 12: -1.0 ps) and shift at SS and TT, and
-failed shift at FF by 5.9 ps (-169.4 ps in all), on lane inputs into the
+failed shift at FF by 5.9 ps (TNS -169.4 ps), on lane inputs into the
 operand buffers of u_tile3 and u_tile7 (op_index[408] into
 u_operand_buffer.entry_index[0][72]_reg/D). These are paths from a tile's
 functional input to a scan flop's D pin in shift mode, where scan_en holds
@@ -132,7 +134,7 @@ flat session sets the views' false paths at the tile pins in shift mode and
 nowhere else (3,384 tile functional inputs and 2,440 outputs, 4 shift
 clocks), which leaves 2,331 top endpoints without a constrained path in
 shift, as in the view-based timing. On the second sign-off run's SPEF
-(identical extraction)::
+::
 
    mode     corner   setup_wns  hold_wns  cross_setup  cross_hold  verdict
    func     slow          8.5       7.9          8.5         7.9  PASS
@@ -171,18 +173,38 @@ them one padding cell earlier, as far as their setup allowed.
 Own checks
 ----------
 
-On run 13 (b6153d3's flow files, with the tile of run 6): make own-checks
-passes 8 of 8: idle power 3.06 mW, 3.1% of the 97.33 mW peak; shift-mode
-drop tile 0.047% and top 0.382% at 24.8 mW, 0.429% together; SLVT share
-tile 15.81%, top 9.90%, block 14.89%; the floorplan check 25 of 25;
-four-state; capture pulses on the RTL and both final netlists; the W = 8
-mutant tests; and the clock-path slew check, which reports that it does not
-apply, since no SDC of either level limits slew on clock paths; make scan-shift-final passes (tile 2 of 2, top 20 of
-20 chains); make shift-ports passes at both levels; make ir-hold-reports
-passes 8 drop runs and 8 hold reports: func drop at 1.25 times peak 0.457%
-(tile) and 0.804% (top) at SS, 0.495% and 0.828% at FF; shift 0.054% and
-0.403% at SS, 0.051% and 0.435% at FF; worst top hold +9.1 ps (SS) and
-+2.0 ps (FF) in func, +66.1 and +26.7 ps in shift.
+The own checks of ``make signoff`` ran on run 13's databases with the flow
+files of b6153d3 and tile run 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - make own-checks
+     - 8 of 8 pass
+   * - Idle power
+     - 3.06 mW, 3.1% of the 97.33 mW peak
+   * - Shift-mode drop
+     - tile 0.047%, top 0.382% at 24.8 mW, 0.429% together
+   * - SLVT share
+     - tile 15.81%, top 9.90%, block 14.89%
+   * - Floorplan check
+     - 25 of 25
+   * - Four-state, capture pulses, W = 8 mutant tests
+     - pass (capture pulses on the RTL and both final netlists)
+   * - Clock-path slew
+     - does not apply, since no SDC of either level limits clock-path slew
+   * - make shift-ports
+     - ``RESULT: PASS`` at both levels
+   * - make scan-shift-final
+     - tile 2 of 2 and top 20 of 20 chains intact
+   * - make ir-hold-reports, func drop at 1.25 x peak
+     - tile 0.457% and top 0.804% at SS, 0.495% and 0.828% at FF
+   * - make ir-hold-reports, shift drop
+     - tile 0.054% and top 0.403% at SS, 0.051% and 0.435% at FF
+   * - make ir-hold-reports, worst top hold
+     - func +9.1 ps (SS) and +2.0 ps (FF), shift +66.1 and +26.7 ps
 
 .. image:: perm_top_routed.png
 

@@ -217,8 +217,9 @@ foreach clock [all_clocks] {
 # Set the tiles' shift-mode false paths, as in their views
 # While scan_en is high every scan flop takes SI, so the paths into and out
 # of a tile's functional pins are false in shift, as make shift-ports proves.
-# The views leave them out, and the SDFH cell's one D hold arc without an SE
-# condition would otherwise be timed here alone (run 13: -5.9 ps at FF).
+# The views leave them out. Without these lines only this session would time
+# them, through the SDFH cell's D hold arc that has no SE condition (run 13:
+# -5.9 ps at FF).
 if {$mode eq "shift"} {
   set shift_live {scan_in scan_out scan_en core_clk ring_clk shift_clk}
   set functional_in {}

@@ -12,18 +12,17 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is a **release candidate**, not yet released. Both levels pass
-the sign-off command on one build, each made by make from an empty build
-folder at pinned thread counts: tile run 6 (flow files of dd29fa0) gives
-SIGNOFF PASS with 27 checks passed (setup +7.8 ps, hold +3.1 ps), and top
-run 13 (flow files of b6153d3, on tile run 6's views) SIGNOFF PASS with 29
-(setup +5.4 ps at SS, hold +2.0 ps at FF, signed off at 1f51c41).
-`signoff run --release` passes at both levels on the same results (28 and 30
-checks passed, d9b226c). Flat timing across both levels passes in every mode and
-corner (setup +8.5 ps, hold +2.0 ps), and every own check of `make signoff`
-passes on these databases. The steps of `make signoff` were run one by one
-rather than as one `make signoff` from a clean checkout, and the hand-off's
-port comparison still fails on three scan outputs at SS (see
+The design is a **release candidate**, not yet released. Tile run 6 (flow
+files of dd29fa0) gives SIGNOFF PASS with 27 checks passed, at setup +7.8 ps
+and hold +3.1 ps. Top run 13 (flow files of b6153d3, on tile run 6's views)
+gives SIGNOFF PASS with 29 at 1f51c41, at setup +5.4 ps (SS) and hold +2.0
+ps (FF). Both were built by make from an empty build folder at pinned thread
+counts, and `signoff run --release` passes at both levels on the same results
+(28 and 30 checks passed, d9b226c). Flat timing across both levels passes in
+every mode and corner (setup +8.5 ps, hold +2.0 ps), and every own check of
+`make signoff` passes on these databases. The steps of `make signoff` were
+run one by one rather than as one `make signoff` from a clean checkout, and
+the hand-off's port comparison still fails on three scan outputs at SS (see
 [What is open](#what-is-open)).
 
 ## Targets and results
@@ -187,12 +186,14 @@ Closed:
   tiles' functional pins, which make shift-ports proves false while scan_en
   is high; timed anyway through the SDFH cell's one D hold arc without an SE
   condition, they read -5.9 ps at FF, and run 12's shift misses were of this
-  class. signoff/pending is empty.
+  class. signoff/pending now holds only the hand-off's port comparison,
+  below.
 - Slew at the tiles' output pins and at the ports (DR-34): make
   report-tile-nets on run 13 finds none of 2,456 tile output nets above 90%
   of the 0.32 ns limit at SS (worst 0.220 ns), and the output ports read at
   most 0.144 ns (run 12: 0.657 ns at scan_out[15], 0.296 ns on a ring net).
-  Repeaters before the first global route split 37 such nets (42 cells).
+  Repeaters placed before the first global route split the 37 output-port
+  and ring nets longer than 130 um (42 cells).
 - The own checks of `make signoff` on run 13 pass: make own-checks 8 of 8
   (idle power 3.1% of peak, shift-mode drop 0.429% together, SLVT share
   14.89% of the block, floorplan 25 of 25, four-state, capture pulses on the
@@ -213,23 +214,23 @@ Closed:
 - Mutant survivors: make formal-mutants proves five of the six survivors
   equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
-- CI_BULLET
+- `bash .ci/run` on a clean clone of d047a4d, with an empty HOME: 12
+  passed, 0 failed. Later commits change comments and documents only.
 
 Open:
 
-- One `make signoff` from a clean checkout has not been run as one command,
-  so release 1.0 is not declared. Tile run 6
-  was built by make from an empty build folder in a second checkout, whose
-  tile flow files are the main line's, and copied into this one; the top was
-  built by `make top-place` and `make top-final` from an empty build folder;
-  the sign-off runs and the own checks of `make signoff` then ran as their
-  own commands, some side by side. The tile takes about three hours, the top
-  two and a half, and sign-off with the own checks about two more, which is
-  longer than a working session here.
+- One `make signoff` from a clean checkout has not been run, so release 1.0
+  is not declared. Tile run 6 was built by make in a second checkout with
+  the same tile flow files and copied into this one. The top was built by
+  `make top-place` and `make top-final` from an empty build folder. The
+  sign-off runs and the own checks then ran as separate commands, some side
+  by side. The tile takes about three hours, the top two and a half, each
+  sign-off about half an hour and the own checks about two hours, so one
+  `make signoff` takes about eight hours.
 - Hand-off port comparison at the top's SS corner: scan_out[16] to [18]
   read their latest clock-to-output 10.2 to 10.7 ps later in the view than
-  in the netlist, against a 10 ps tolerance (the same three ports since run
-  10). Every output of the top is 8 to 9 ps later in the view at SS, a
+  in the netlist, against a 10 ps tolerance (the same three ports as in
+  runs 11 and 12). Every output of the top is 8 to 9 ps later in the view at SS, a
   common offset whose cause was not traced. TT and FF pass.
 - The margins are thin: top setup +5.4 ps at SS (op_index[833] into
   u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
