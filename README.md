@@ -215,7 +215,8 @@ Closed:
   equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
 - `bash .ci/run` on a clean clone of d047a4d, with an empty HOME: 12
-  passed, 0 failed. Later commits change comments and documents only.
+  passed, 0 failed. Later commits change comments, documents and the
+  project's own row in signoff/pending only.
 
 Open:
 
