@@ -6,6 +6,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 SIGNOFF_CORES ?= 2
 
+# Dates by content
+# A build folder kept under another checkout keeps its stages: each file of
+# the checkout takes back the date at which its content was first built
+# (scripts/input_dates.py), so that make builds a stage again only when an
+# input's content changed. The outermost make does this once.
+ifeq ($(MAKELEVEL),0)
+INPUT_DATES := $(shell python3 $(CURDIR)/scripts/input_dates.py --root $(CURDIR) --manifest $(CURDIR)/build/input_dates.json)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(INPUT_DATES))
+endif
+endif
+
 include flow/tile.mk
 include flow/top.mk
 include flow/checks.mk
@@ -56,14 +68,47 @@ early:
 	signoff run signoff/perm_top.toml -j $(SIGNOFF_CORES) --early $(TOP_WORK)/synth.v
 
 # Every level from a clean checkout: both flows, the sign-off command at both
-# levels, then the project's own checks on the final databases
-SIGNOFF_RUN_CORES ?= 4
+# levels, then the project's own checks on the final databases. The tile's
+# sign-off runs beside the top's flow, and the top's sign-off beside the own
+# checks. Flat timing reads the top sign-off's extraction, and the IR and
+# hold reports its hold reports, so both follow it. Every stream runs to its
+# end after another fails, and the target fails if any did. Each stream logs
+# to build/signoff_logs.
+SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_TILE_CORES ?= 2
+SIGNOFF_LOGS = $(CURDIR)/build/signoff_logs
+SIGNOFF_STREAMS = signoff-tile signoff-top-flow
+SIGNOFF_FINAL_STREAMS = signoff-top-run signoff-checks
+
+.PHONY: $(SIGNOFF_STREAMS) $(SIGNOFF_FINAL_STREAMS)
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/perm_tile.toml -j $(SIGNOFF_RUN_CORES)
-	signoff run signoff/perm_top.toml -j $(SIGNOFF_RUN_CORES)
-	$(MAKE) --no-print-directory own-checks shift-ports flat-timing scan-shift-final ir-hold-reports
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_STREAMS) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_FINAL_STREAMS) || status=1; \
+	grep -h "^SIGNOFF\|^own checks\|^flat:\|^ir_hold_reports: [PF]\|^stream" $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
+
+# A stream's recipe logs to its own file and names its end
+signoff_stream = mkdir -p $(SIGNOFF_LOGS); set -o pipefail; { $(1); } 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log > /dev/null \
+  && echo "stream $(2): done" | tee -a $(SIGNOFF_LOGS)/$(2).log \
+  || { echo "stream $(2): FAILED" | tee -a $(SIGNOFF_LOGS)/$(2).log; exit 1; }
+
+signoff-tile:
+	$(call signoff_stream,signoff run signoff/perm_tile.toml -j $(SIGNOFF_TILE_CORES),tile_signoff)
+
+signoff-top-flow:
+	$(call signoff_stream,$(MAKE) --no-print-directory top-final,top_flow)
+
+signoff-top-run:
+	$(call signoff_stream,signoff run signoff/perm_top.toml -j $(SIGNOFF_RUN_CORES) \
+	  && $(MAKE) --no-print-directory -k -j2 flat-timing ir-hold-reports FLAT_JOBS=3 CHECKS_THREADS=2,top_signoff)
+
+signoff-checks:
+	$(call signoff_stream,status=0; $(MAKE) --no-print-directory own-checks CHECKS_THREADS=2 || status=1; \
+	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
+	  $(MAKE) --no-print-directory shift-ports || status=1; exit $$status,own_checks)
 
 # Flush every chain of both final netlists
 .PHONY: scan-shift-final
