@@ -16,17 +16,23 @@ read_liberty -min $::env(HANDOFF_TILE_VIEWS)/perm_tile_${corner}_early.lib
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Drop the driving cells from the constraints
+# Drop the driving cells and output loads from the constraints
 # The top's flow constraints serve func and shift together, as the tile's
 # views do. A driving cell would be counted into every arc of the view, and the
-# integrator times the real driver.
+# integrator times the real driver. The flow's 3 fF on each output would stay
+# in every clock-to-output table on top of the load that the integrator
+# gives: kept in, it made every output of run 13's view 8 to 11 ps later than
+# its netlist at SS under the same 3 fF.
 set source_sdc $::env(HANDOFF_SOURCE_SDC)
 set channel [open $source_sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $kept] == [llength $lines]} {
-  error "$source_sdc has no set_driving_cell line to drop"
+foreach command {set_driving_cell set_load} {
+  set kept [lsearch -all -inline -not -regexp $lines "^\\s*$command\\s"]
+  if {[llength $kept] == [llength $lines]} {
+    error "$source_sdc has no $command line to drop"
+  }
+  set lines $kept
 }
 set view_sdc $out/perm_top_[expr {$measure ? "derates" : "view"}].sdc
 set channel [open $view_sdc w]
