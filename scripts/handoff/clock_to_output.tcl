@@ -2,10 +2,14 @@
 
 # Write the latest and earliest clock-to-output of each output
 # write_timing_model gives each output arc the latest path of its clock edge,
-# with the SDC's derates and port loads set aside. The same is done here
-# before the paths are read, so that the latest figure matches the view's arc
-# at the pin's own load and the earliest is measured in the same way.
-# Call it only after the view is written, because it changes the constraints.
+# with the SDC's derates set aside. The same is done here before the paths
+# are read, so that the latest figure matches the view's arc at the pin's own
+# load and the earliest is measured in the same way. An output load in the
+# SDC stays in the view's tables, and the set_load here does not undo it once
+# the level has been timed (a probe on the top's SPEF: a port's delay stayed
+# the same at 0, 3 and 5 fF set after a timing update), so the views'
+# constraints carry no output load. Call it only after the view is written,
+# because it changes the constraints.
 proc write_clock_to_output {path} {
   unset_timing_derate
   set_load 0 [all_outputs]
