@@ -353,3 +353,17 @@ Bench runs are named as in the specification, section Names and figures.
      - top run 13: 42 repeaters on 37 nets; worst output port slew 0.144
        ns, worst net at a tile output pin 0.220 ns at SS (make
        report-tile-nets)
+   * - DR-35
+     - The top's timing view kept the flow SDC's 3 fF on each output: the
+       view session timed the top with it before write_timing_model, and
+       its clock-to-output tables held it, with the integrator's load on
+       top. Every output of run 13's view read 8 to 11 ps later than its
+       netlist at SS under the same load (scan_out[16] to [18] over the 10
+       ps tolerance), and its early view as much later, kind for hold.
+     - moderate
+     - The view constraints drop set_load as they drop set_driving_cell
+       (scripts/handoff/top_views.tcl, e72f242). The tile's views keep the
+       tile flow's 3 fF; their outputs agree with the tile's netlist
+       within 0.4 ps.
+     - hand-off 4 on run 13: the top's port comparison passes at SS, TT
+       and FF (worst 5.3, 5.8 and 6.2 ps; runs/handoff_4.rst)

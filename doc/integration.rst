@@ -436,7 +436,14 @@ same pairs.
 Both views are written from the routed level with its extracted parasitics.
 ``make handoff`` times every port from the view pair and from the netlist
 with its SPEF, and fails where the two differ by more than 1% of the port's
-clock period (10 ps at core_clk).
+clock period (10 ps at core_clk). On run 13 (hand-off 4, e72f242) the
+top's lane and ring outputs agree within 0.5 ps at every corner, and its
+inputs within 1.6 ps, except the scan ports: scan_in[5] within 5.3 ps, and
+scan_out[15], whose 20.6 fF net the view lumps at its driver, reads up to
+6.2 ps earlier in the view (kind for setup, strict for hold). The views
+are written without an output load: give each output the load of your own
+net. Written with the flow's 3 fF, as up to hand-off 3, every output's
+tables held that load and read 8 to 11 ps late at SS under your own.
 
 What was not run or checked
 ---------------------------
@@ -483,9 +490,10 @@ repeated here.
   check covers. The chain-tail entry (the spine's held_data registers to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views of run 13 were read back without error. Their port
-  comparison passes at the tile at every corner and at the top at TT and
-  FF, and fails at the top's SS corner on scan_out[16] to [18] by up to
-  0.7 ps beyond its 10 ps tolerance (see Timing views). The release
+- The hand-off views of run 13 were read back without error, and their
+  port comparison passes at both levels and every corner (see Timing
+  views). The tile's views are written with the tile flow's 3 fF on each
+  output; whether their tables hold that load was not measured, and the
+  tile's comparison agrees within 0.4 ps on every output. The release
   sign-off (``--release``) passes at both levels on run 13, which was not
   built by one clean ``make signoff``.

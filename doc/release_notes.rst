@@ -18,9 +18,9 @@ folder: the sign-off command at both levels, with and without ``--release``,
 flat timing across both levels in every mode and corner, and every own check
 of ``make signoff``. The steps of ``make signoff`` were run one by one on
 these databases rather than as one ``make signoff`` from a clean checkout,
-which takes about eight hours, so the results are a release candidate. The
-hand-off's port comparison fails at the top's SS corner (see the known
-limitations).
+which takes about six hours with its streams side by side, so the results
+are a release candidate. The hand-off's port comparison passes at both
+levels and every corner (runs/handoff_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +164,12 @@ Known limitations
   clock gate's enable held by scan_en). Timed anyway, through the SDFH
   cell's one D hold arc without a condition on SE, they read -5.9 ps of
   hold at FF on run 13's lane inputs into u_tile3 and u_tile7.
-- The hand-off's port comparison fails at the top's SS corner on
-  scan_out[16] to [18], whose latest clock-to-output is 10.2 to 10.7 ps
-  later in the view than in the netlist, against a 10 ps tolerance; every
-  output of the top is 8 to 9 ps later in the view at SS, a common offset
-  whose cause was not traced. The tile passes at every corner (worst 2.3
-  ps), and every view was read back without error (runs/handoff_3.rst).
+- The top's view lumps each output net's capacitance at its driver:
+  scan_out[15], on a 20.6 fF net, reads up to 6.2 ps earlier in the view
+  than in the netlist (within the 10 ps tolerance). The tile's views are
+  written with the tile flow's 3 fF on each output; whether their tables
+  hold it was not measured (the tile's comparison agrees within 0.4 ps on
+  its outputs).
 - The margins are thin: top setup +5.4 ps at SS (op_index[833] into
   u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
 - DRC is sampled, LVS traces metal to the cells' pins without device

@@ -411,6 +411,7 @@ still falling (8,616 after iteration 0). No routed database or GDS exists yet.
 
 The hand-off on top run 11 and tile run 5 is recorded in handoff_1.rst.
 The hand-off on top run 12 is recorded in handoff_2.rst, and on top run 13
-and tile run 6 in handoff_3.rst. The release runs of the sign-off command on
+and tile run 6 in handoff_3.rst, and again with the top's view written
+without the flow's output load (e72f242) in handoff_4.rst. The release runs of the sign-off command on
 tile run 6 and top run 13 are in perm_tile_release_2.txt and
 perm_top_release_2.txt.

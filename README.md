@@ -20,9 +20,9 @@ ps (FF). Both were built by make from an empty build folder at pinned thread
 counts, and `signoff run --release` passes at both levels on the same results
 (28 and 30 checks passed, d9b226c). Flat timing across both levels passes in
 every mode and corner (setup +8.5 ps, hold +2.0 ps), and every own check of
-`make signoff` passes on these databases. The steps of `make signoff` were
-run one by one rather than as one `make signoff` from a clean checkout, and
-the hand-off's port comparison still fails on three scan outputs at SS (see
+`make signoff` passes on these databases, as does the hand-off's port
+comparison at both levels and every corner. The steps of `make signoff` were
+run one by one rather than as one `make signoff` from a clean checkout (see
 [What is open](#what-is-open)).
 
 ## Targets and results
@@ -70,7 +70,7 @@ Sign-off figures are the sign-off command's own.
 | Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway: -5.9 ps at FF); run 12: func hold -1.0 ps | f1fcbba on b6153d3's databases, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
-| Hand-off port comparison | within 1% of the clock period | tile passes at every corner (worst 2.3 ps; run 12: 15.6 ps); top passes at TT and FF, fails at SS on scan_out[16] to [18] (10.2 to 10.7 ps, view later) | d9b226c, runs/handoff_3.rst |
+| Hand-off port comparison | within 1% of the clock period | passes at both levels and every corner: tile worst 2.3 ps, top worst 5.3 ps at SS, 5.8 at TT, 6.2 at FF (hand-off 3: 3 top outputs over at SS, the flow's output load kept in the view) | e72f242 on run 13, runs/handoff_4.rst |
 
 ## Using this repository
 
@@ -105,7 +105,7 @@ Other targets:
 | `make report-tile-nets`, `report-clock-insertion` | slew on every net at a tile output pin, and core_clk arrival by clock gate, mux or port and at each tile, at SS and FF, in build/reports (set REPORT_ODB and REPORT_DIR for another run) |
 | `make pin-map` | the top's pins by edge and layer, the bit order in a lane and the supply straps, in build/reports/pin_map.rst |
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
-| `make signoff` | both flows, `signoff run` at both levels, every own check, then the IR and hold reports |
+| `make signoff` | both flows, `signoff run` at both levels, every own check, flat timing and the IR and hold reports; the tile's sign-off runs beside the top's flow, and the top's sign-off, then flat timing and the IR and hold reports, beside the own checks, each stream logging to build/signoff_logs |
 | `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF (a late view for max and an early view for min), netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
 | `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
@@ -115,6 +115,12 @@ builder and the router give other results at another count. The routed
 databases land in build/perm_tile/results/asap7/perm_tile/base/6_final.odb
 (`make tile-abstract`) and build/perm_top/results/asap7/perm_top/base/6_final.odb
 (`make top-final`).
+
+A build folder kept from another checkout keeps its stages: make gives each
+file of the checkout back the date at which its content was first built
+(scripts/input_dates.py, a manifest in build/input_dates.json), so a stage is
+built again only when the content of one of its inputs changed. Make build/
+a link to a folder outside the checkout to keep it.
 
 The own simulations are in tests/sim: `four_state.sh` (no control output
 unknown after reset, Icarus), `capture_pulses.sh` (two core and one ring pulse
@@ -186,8 +192,7 @@ Closed:
   tiles' functional pins, which make shift-ports proves false while scan_en
   is high; timed anyway through the SDFH cell's one D hold arc without an SE
   condition, they read -5.9 ps at FF, and run 12's shift misses were of this
-  class. signoff/pending now holds only the hand-off's port comparison,
-  below.
+  class.
 - Slew at the tiles' output pins and at the ports (DR-34): make
   report-tile-nets on run 13 finds none of 2,456 tile output nets above 90%
   of the 0.32 ns limit at SS (worst 0.220 ns), and the output ports read at
@@ -204,35 +209,44 @@ Closed:
   hold reports: func drop at 1.25 times peak 0.457% tile and 0.804% top at
   SS, 0.495% and 0.828% at FF; worst top hold +9.1 and +2.0 ps in func,
   +66.1 and +26.7 ps in shift).
-- Hand-off on run 13 (make handoff at d9b226c, runs/handoff_3.rst): every
-  view of both levels is written and read back, and the tile's port
-  comparison passes at every corner (worst 2.3 ps; run 12: 15.6 ps on
-  op_index[109]).
+- Hand-off on run 13 (make handoff at e72f242, runs/handoff_4.rst): every
+  view of both levels is written and read back (14 of 14 sessions at each
+  level), and the port comparison passes at both levels and every corner
+  (tile worst 2.3 ps; top 5.3 ps at SS, 5.8 at TT, 6.2 at FF). Hand-off 3
+  (d9b226c) had failed the top at SS on scan_out[16] to [18], with every
+  top output 8 to 11 ps late in the view: the view session kept the flow
+  SDC's 3 fF output load in every clock-to-output table, and the
+  integrator's load came on top. The view constraints now drop set_load as
+  they drop set_driving_cell. signoff/pending is empty.
 - The integration notes give run 13's clock insertion, power and drop, the
   pin map by edge and layer (`make pin-map`; run 13 gives the same tables),
   the supply bumps, and what was not run or checked.
 - Mutant survivors: make formal-mutants proves five of the six survivors
   equal to the original RTL, and each proof fails on a mutant that the bench
   kills.
-- `bash .ci/run` on a clean clone of d047a4d, with an empty HOME: 12
-  passed, 0 failed. Later commits change comments, documents and the
-  project's own row in signoff/pending only.
+- `make signoff` now runs its parts in streams side by side (the tile's
+  sign-off beside the top's flow; the top's sign-off, then flat timing and
+  the IR and hold reports, beside the own checks), and make dates the
+  checkout's files by content, so that a build folder kept under a new
+  checkout keeps its stages (bc39ddc).
+- `bash .ci/run` on a clean clone of bc39ddc, with an empty HOME: 12
+  passed, 0 failed. Later commits change the hand-off's top view script,
+  comments, documents and signoff/pending only.
 
 Open:
 
-- One `make signoff` from a clean checkout has not been run, so release 1.0
-  is not declared. Tile run 6 was built by make in a second checkout with
-  the same tile flow files and copied into this one. The top was built by
-  `make top-place` and `make top-final` from an empty build folder. The
-  sign-off runs and the own checks then ran as separate commands, some side
-  by side. The tile takes about three hours, the top two and a half, each
-  sign-off about half an hour and the own checks about two hours, so one
-  `make signoff` takes about eight hours.
-- Hand-off port comparison at the top's SS corner: scan_out[16] to [18]
-  read their latest clock-to-output 10.2 to 10.7 ps later in the view than
-  in the netlist, against a 10 ps tolerance (the same three ports as in
-  runs 11 and 12). Every output of the top is 8 to 9 ps later in the view at SS, a
-  common offset whose cause was not traced. TT and FF pass.
+- One `make signoff` from a clean checkout has not finished, so release 1.0
+  is not declared. One was started at bc39ddc in a fresh clone with an
+  empty build folder; the tile takes about three hours and the top two and
+  a half, and the streams after the top's flow about one. Tile run 6 was
+  built by make in a second checkout with the same tile flow files and
+  copied into this one; top run 13 was built by `make top-place` and `make
+  top-final` from an empty build folder, and its sign-off runs and own
+  checks ran as separate commands.
+- The tile's views are written from the tile's flow SDC with its 3 fF on
+  each output (flow/tile/write_views.tcl), as the top's view was before
+  e72f242. Whether their tables hold that load was not measured; the tile's
+  port comparison agrees within 0.4 ps on every output.
 - The margins are thin: top setup +5.4 ps at SS (op_index[833] into
   u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
 - In shift, flat timing leaves 2,331 top endpoints without a constrained
