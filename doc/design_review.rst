@@ -362,8 +362,9 @@ Bench runs are named as in the specification, section Names and figures.
        ps tolerance), and its early view as much later, kind for hold.
      - moderate
      - The view constraints drop set_load as they drop set_driving_cell
-       (scripts/handoff/top_views.tcl, e72f242). The tile's views keep the
-       tile flow's 3 fF; their outputs agree with the tile's netlist
-       within 0.4 ps.
+       (scripts/handoff/top_views.tcl, e72f242). The tile's views are
+       still written with the tile flow's 3 fF; on beat_out_data[29] their
+       table gives the netlist's delay at 0 and 3 fF within 0.2 ps, and
+       every tile output agrees with the netlist within 0.4 ps.
      - hand-off 4 on run 13: the top's port comparison passes at SS, TT
        and FF (worst 5.3, 5.8 and 6.2 ps; runs/handoff_4.rst)

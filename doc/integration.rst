@@ -493,7 +493,8 @@ repeated here.
 - The hand-off views of run 13 were read back without error, and their
   port comparison passes at both levels and every corner (see Timing
   views). The tile's views are written with the tile flow's 3 fF on each
-  output; whether their tables hold that load was not measured, and the
-  tile's comparison agrees within 0.4 ps on every output. The release
+  output; on beat_out_data[29], measured alone, their table gives the
+  netlist's delay at 0 and 3 fF within 0.2 ps, and the tile's comparison
+  agrees within 0.4 ps on every output. The release
   sign-off (``--release``) passes at both levels on run 13, which was not
   built by one clean ``make signoff``.

@@ -167,9 +167,10 @@ Known limitations
 - The top's view lumps each output net's capacitance at its driver:
   scan_out[15], on a 20.6 fF net, reads up to 6.2 ps earlier in the view
   than in the netlist (within the 10 ps tolerance). The tile's views are
-  written with the tile flow's 3 fF on each output; whether their tables
-  hold it was not measured (the tile's comparison agrees within 0.4 ps on
-  its outputs).
+  written with the tile flow's 3 fF on each output; on beat_out_data[29],
+  measured alone, their table gives the netlist's delay at 0 and 3 fF
+  within 0.2 ps, and the tile's comparison agrees within 0.4 ps on every
+  output.
 - The margins are thin: top setup +5.4 ps at SS (op_index[833] into
   u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
 - DRC is sampled, LVS traces metal to the cells' pins without device

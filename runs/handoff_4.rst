@@ -63,10 +63,15 @@ net's capacitance at its driver and has no wire delay to the port, so it is
 kind there for setup and strict for hold, within the tolerance.
 
 The tile's views are written from the tile's flow SDC, which also sets 3 fF
-on each output (flow/tile/write_views.tcl). Whether their tables hold that
-load was not measured; the tile's port comparison agrees within 0.4 ps on
-every output at every corner, and the tile views were not rewritten, since
-the top's flow and sign-off read them.
+on each output (flow/tile/write_views.tcl). On one output measured they do
+not hold it: fresh OpenSTA sessions on the tile's netlist and SPEF give
+beat_out_data[29] 465.5 ps at SS with no load and 474.3 ps with 3 fF, and
+the tile's late view, at its pin capacitance of 0.26 fF plus the same
+loads, 465.5 and 474.1 ps. Its net is below the 3 fF, where the top's
+scan_out[16] net (5.93 fF) was above it, as in the probe above. The other
+tile outputs were not measured so; the tile's port comparison agrees within
+0.4 ps on every output at every corner. The tile views were not rewritten,
+since the top's flow and sign-off read them.
 
 Excerpt of build/handoff/perm_top/perm_top_port_timing.txt, SS:
 

@@ -245,8 +245,12 @@ Open:
   checks ran as separate commands.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
   each output (flow/tile/write_views.tcl), as the top's view was before
-  e72f242. Whether their tables hold that load was not measured; the tile's
-  port comparison agrees within 0.4 ps on every output.
+  e72f242. On one output measured, they do not hold it: a fresh OpenSTA
+  session on the tile's netlist gives beat_out_data[29] 465.5 ps at SS with
+  no load and 474.3 ps with 3 fF, the late view 465.5 and 474.1 ps (its
+  net, 0.26 fF, is below the load; the top's 5.93 fF net was above it).
+  The other outputs were not measured so; the tile's port comparison
+  agrees within 0.4 ps on every output.
 - The margins are thin: top setup +5.4 ps at SS (op_index[833] into
   u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
 - In shift, flat timing leaves 2,331 top endpoints without a constrained
