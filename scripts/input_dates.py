@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Give the checkout's files the dates of their content, for make.
-
-make rebuilds a stage when an input is newer than its result, but a new
-checkout dates every file afresh, so a build folder kept from an earlier
-checkout would be built again from the start. This script keeps a manifest
-in the build folder of each file's content hash and the date at which that
-content was first seen. A file whose content is in the manifest gets that
-date back; a new or changed file is entered with its own date. A stage is
-then built again when an input's content changed, not its date.
-
-The manifest holds one entry a file, for its latest content, so a file that
-returns to an earlier content counts as changed.
-
-Usage: input_dates.py --root CHECKOUT --manifest BUILD/input_dates.json
-Prints nothing and exits 0 on success; prints the reason and exits 1
-otherwise.
-"""
+"""Checkout dates by content"""
 
 import argparse
 import hashlib
@@ -50,6 +34,10 @@ def main():
     parser.add_argument("--manifest", required=True)
     args = parser.parse_args()
 
+    # Read the manifest of the build folder
+    # It holds each file's content hash and the date at which that content was
+    # first seen. A new checkout dates every file afresh, and make would then
+    # build a kept build folder again from the start.
     manifest = {}
     if os.path.exists(args.manifest):
         with open(args.manifest) as handle:
@@ -57,6 +45,9 @@ def main():
         if not isinstance(manifest, dict):
             raise ValueError(f"{args.manifest}: not a manifest")
 
+    # Give back the date of a known content, and enter a new one
+    # The manifest keeps one entry a file, for its latest content, so a file
+    # that returns to an earlier content counts as changed.
     restored = 0
     entered = 0
     for rel in files_of(args.root):
@@ -72,6 +63,7 @@ def main():
             manifest[rel] = {"sha256": sha, "mtime_ns": os.stat(path).st_mtime_ns}
             entered += 1
 
+    # Write the manifest
     if entered:
         os.makedirs(os.path.dirname(os.path.abspath(args.manifest)), exist_ok=True)
         temporary = f"{args.manifest}.{os.getpid()}"
