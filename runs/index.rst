@@ -404,6 +404,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 (as trial 1)
      - 3,141
      - perm_tile_trial_1.rst, perm_tile_signoff_4.txt
+   * - tile 7
+     - bc39ddc
+     - 2
+     - the tile inside one make signoff from a fresh clone and an empty build folder; bit-identical to tile run 6; sign-off and --release each SIGNOFF PASS, 28 passed
+     - +7.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, shift FF)
+     - 0
+     - 0 (as tile run 6)
+     - 3,141
+     - make_signoff_1_tile_signoff.txt, make_signoff_1_tile_release.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -228,21 +228,29 @@ Closed:
   sign-off beside the top's flow; the top's sign-off, then flat timing and
   the IR and hold reports, beside the own checks), and make dates the
   checkout's files by content, so that a build folder kept under a new
-  checkout keeps its stages (bc39ddc).
+  checkout keeps its stages (bc39ddc). On a scratch build folder, a second
+  fresh clone found the tile's synthesis up to date, and without the
+  manifest it synthesized again.
 - `bash .ci/run` on a clean clone of bc39ddc, with an empty HOME: 12
   passed, 0 failed. Later commits change the hand-off's top view script,
   comments, documents and signoff/pending only.
 
 Open:
 
-- One `make signoff` from a clean checkout has not finished, so release 1.0
-  is not declared. One was started at bc39ddc in a fresh clone with an
-  empty build folder; the tile takes about three hours and the top two and
-  a half, and the streams after the top's flow about one. Tile run 6 was
-  built by make in a second checkout with the same tile flow files and
-  copied into this one; top run 13 was built by `make top-place` and `make
-  top-final` from an empty build folder, and its sign-off runs and own
-  checks ran as separate commands.
+- One `make signoff` from a clean checkout was still running at this
+  landing, so release 1.0 is not declared. It runs at bc39ddc in a fresh
+  clone with an empty build folder. Its tile took 2 h 35 min and is
+  bit-identical to tile run 6 (final database, netlist, DEF, LEF and the
+  three Liberty views). Its tile sign-off gives SIGNOFF PASS with 28 checks
+  passed, the record check against runs/signoff.csv among them, and
+  `--release` on the same results SIGNOFF PASS with 28
+  (runs/make_signoff_1_tile_signoff.txt,
+  runs/make_signoff_1_tile_release.txt). The top's placement, clock tree,
+  detailed route and filled database are identical to run 13's; its
+  closing stages, its sign-off and the own checks had not ended. Top run
+  13 itself was built by `make top-place` and `make top-final` from an
+  empty build folder, and its sign-off runs and own checks ran as separate
+  commands.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
   each output (flow/tile/write_views.tcl), as the top's view was before
   e72f242. On one output measured, they do not hold it: a fresh OpenSTA
