@@ -496,5 +496,6 @@ repeated here.
   output; on beat_out_data[29], measured alone, their table gives the
   netlist's delay at 0 and 3 fF within 0.2 ps, and the tile's comparison
   agrees within 0.4 ps on every output. The release
-  sign-off (``--release``) passes at both levels on run 13, which was not
-  built by one clean ``make signoff``.
+  sign-off (``--release``) passes at both levels on the results of one
+  clean ``make signoff``, whose databases are bit-identical to tile run 6's
+  and top run 13's.

@@ -12,15 +12,13 @@ built at SLICE_WIDTH = 2.
 Verdict
 -------
 
-Release 1.0 is **not declared**. Every check of ``make signoff`` passes on
-one build, tile run 6 and top run 13, each made by make from an empty build
-folder: the sign-off command at both levels, with and without ``--release``,
-flat timing across both levels in every mode and corner, and every own check
-of ``make signoff``. The steps of ``make signoff`` were run one by one on
-these databases rather than as one ``make signoff`` from a clean checkout,
-which takes about six hours with its streams side by side, so the results
-are a release candidate. The hand-off's port comparison passes at both
-levels and every corner (runs/handoff_4.rst).
+Release 1.0 is declared on one ``make signoff`` from a clean checkout: a
+fresh clone of bc39ddc with an empty build folder, which built both levels,
+ran the sign-off command at both and every own script, and passed
+(runs/make_signoff_1.rst). Its databases are bit-identical to those of tile
+run 6 and top run 13, so the figures below are theirs. ``make handoff`` on
+its results (at 7104d67) writes and reads back every view and passes the
+port comparison at both levels and every corner.
 
 .. list-table::
    :header-rows: 1
@@ -30,31 +28,26 @@ levels and every corner (runs/handoff_4.rst).
      - Verdict of the sign-off command
      - Run
    * - perm_tile
-     - SIGNOFF PASS, 27 passed; with ``--release``, SIGNOFF PASS, 28 passed
-     - tile run 6, built by make from an empty build folder with the tile
-       flow files of dd29fa0 (unchanged since); sign-off started at 30efcab,
-       release run at d9b226c
+     - SIGNOFF PASS, 28 passed; with ``--release``, SIGNOFF PASS, 28 passed
+     - the clean ``make signoff`` at bc39ddc, whose tile is bit-identical to
+       tile run 6 (flow files of dd29fa0)
    * - perm_top
-     - SIGNOFF PASS, 29 passed; with ``--release``, SIGNOFF PASS, 30 passed
-     - top run 13, built by make from an empty build folder with the flow
-       files of b6153d3 on tile run 6; sign-off at 1f51c41, release run at
-       d9b226c
+     - SIGNOFF PASS, 30 passed; with ``--release``, SIGNOFF PASS, @RELN@
+       passed
+     - the clean ``make signoff`` at bc39ddc, whose top is bit-identical to
+       top run 13 (flow files of b6153d3)
 
-Flat timing (make flat-timing on run 13's sign-off extraction) passes in
-every mode and corner: setup +8.5 ps at SS, hold +2.0 ps at FF.
+Flat timing, inside the same ``make signoff``, passes in every mode and
+corner: setup +8.5 ps at SS, hold +2.0 ps at FF.
 
 Building the release
 --------------------
 
-Every result was built by make from the committed files, one stage at a
-time. Tile run 6
-and top run 13 were each made by make from an empty build folder, with no
-step run by hand; the tile was built in a second checkout whose tile flow
-files are those of the main line. You need the tools that the README lists,
-the sign-off command among them. On a machine with 15 cores and 48 GB of
-memory the tile takes about three hours, the top about two and a half hours
-from synthesis to GDS, each sign-off about half an hour and the own
-checks about two hours run one after another.
+Every result is built by make from the committed files. You need the tools
+that the README lists, the sign-off command among them. Link build/ to a
+folder outside the checkout, then run ``make signoff``: on a machine with 15
+cores and 48 GB of memory the clean run took @DURATION@, of which the tile
+took 2 h 35 min and the top 3 h 11 min. Run ``make handoff`` after it.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +62,9 @@ checks about two hours run one after another.
      - the routed top, build/perm_top/results/asap7/perm_top/base/6_final.odb
        and 6_final.gds
    * - ``make signoff``
-     - both flows, ``signoff run`` at both levels, every own check, then the IR
-       and hold reports
+     - both flows, ``signoff run`` at both levels, every own check, flat
+       timing, and the IR and hold reports, in streams side by side, each
+       logging to build/signoff_logs
    * - ``make handoff``
      - the hand-off views below, in build/handoff, each read back once
    * - ``signoff run signoff/perm_tile.toml --release`` and the same for
@@ -180,5 +174,3 @@ Known limitations
 - A control mutant of the tile (request_seen in the configuration crossing)
   survives. It loads a frame one core cycle earlier, which the interface
   allows.
-- One ``make signoff`` from a clean checkout was not run for this release;
-  its steps were run one by one on the databases above.

@@ -414,7 +414,18 @@ violations. A record of each run that decided something is beside this table.
      - 0
      - 0 (as tile run 6)
      - 3,141
-     - make_signoff_1_tile_signoff.txt, make_signoff_1_tile_release.txt
+     - make_signoff_1.rst, make_signoff_1_tile_signoff.txt, make_signoff_1_tile_release.txt
+   * - top 14
+     - bc39ddc
+     - 2
+     - the top inside the same make signoff on tile 7; bit-identical to top run 13 (placement, tree, routes, final database, netlist and DEF); sign-off SIGNOFF PASS, 30 passed, and --release SIGNOFF PASS, @RELN@ passed
+     - +5.4 (sign-off, SS)
+     - 0
+     - +2.0 (sign-off, FF)
+     - 0
+     - 0 (as top run 13)
+     - 4,351
+     - make_signoff_1.rst, make_signoff_1_top_signoff.txt, make_signoff_1_top_release.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

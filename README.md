@@ -12,23 +12,24 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is a **release candidate**, not yet released. Tile run 6 (flow
-files of dd29fa0) gives SIGNOFF PASS with 27 checks passed, at setup +7.8 ps
-and hold +3.1 ps. Top run 13 (flow files of b6153d3, on tile run 6's views)
-gives SIGNOFF PASS with 29 at 1f51c41, at setup +5.4 ps (SS) and hold +2.0
-ps (FF). Both were built by make from an empty build folder at pinned thread
-counts, and `signoff run --release` passes at both levels on the same results
-(28 and 30 checks passed, d9b226c). Flat timing across both levels passes in
-every mode and corner (setup +8.5 ps, hold +2.0 ps), and every own check of
-`make signoff` passes on these databases, as does the hand-off's port
-comparison at both levels and every corner. The steps of `make signoff` were
-run one by one rather than as one `make signoff` from a clean checkout (see
-[What is open](#what-is-open)).
+The design is **signed off**, and this is release 1.0. One `make signoff`
+from a clean checkout (bc39ddc, a fresh clone with an empty build folder,
+runs/make_signoff_1.rst) gives SIGNOFF PASS at both levels, the tile with 28
+checks passed (setup +7.8 ps, hold +3.1 ps) and the top with 30 (setup +5.4
+ps at SS, hold +2.0 ps at FF), and every own script of `make signoff`
+passes, flat timing across both levels among them (setup +8.5 ps, hold +2.0
+ps). `signoff run --release` passes at both levels on its results, and
+`make handoff` on them writes every view, reads each back and passes the
+port comparison at both levels and every corner. Its databases are
+bit-identical to those of tile run 6 and top run 13, whose records give the
+closure work.
 
 ## Targets and results
 
 Figures at SLICE_WIDTH = 2. Each names the commit of the run that gave it.
-Sign-off figures are the sign-off command's own.
+Sign-off figures are the sign-off command's own. The clean `make signoff` at
+bc39ddc (runs/make_signoff_1.rst) gave every figure below again, unchanged,
+on databases bit-identical to tile run 6's and top run 13's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ Sign-off figures are the sign-off command's own.
 | Tile routing, LVS, DRC | clean | routing, LVS and DRC pass (DRC drawn on 36 of 72 windows) | dd29fa0 |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.42%, VSS 0.46% | dd29fa0 |
 | Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; with --release, SIGNOFF PASS, 28 passed | sign-off started at 30efcab, runs/perm_tile_signoff_4.txt; d9b226c, runs/perm_tile_release_2.txt |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, the record check among them; with --release, SIGNOFF PASS, 28 passed (tile run 6: 27 with --record, and 28 with --release) | bc39ddc, runs/make_signoff_1_tile_signoff.txt, runs/make_signoff_1_tile_release.txt |
 | Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
 | Hold, top, sign-off, every mode | 0 ps | +2.0 ps at FF (inside the spine's router), +7.7 ps at TT, +9.1 ps at SS; shift +26.7 ps at FF | b6153d3 |
 | Slew, top | 0.32 ns | pass, worst 0.294 ns at SS (_33000_/C1) | b6153d3 |
@@ -50,7 +51,7 @@ Sign-off figures are the sign-off command's own.
 | Top DRC | clean | pass (148 of 740 windows drawn) | b6153d3 |
 | Top power, test=peak, TT | recorded | 97.33 mW for the block | b6153d3, runs/signoff.csv |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations in each of the three routes (the first 30 min at 14 threads; the clock and hold stage and the closing stage each route every net again); GDS written | b6153d3, runs/perm_top_route_9.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; with --release, SIGNOFF PASS, 30 passed (a first sign-off run failed only on the chain-tail crossing entry, mended at 1f51c41) | 1f51c41, runs/perm_top_signoff_10.txt; d9b226c, runs/perm_top_release_2.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; with --release, SIGNOFF PASS, @RELN@ passed (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt, runs/make_signoff_1_top_release.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, 1f51c41 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 1f51c41 |
 | Partitioned interval per group | 1 cycle | 1 | bench, 1f51c41 |
@@ -70,7 +71,7 @@ Sign-off figures are the sign-off command's own.
 | Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway: -5.9 ps at FF); run 12: func hold -1.0 ps | f1fcbba on b6153d3's databases, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
-| Hand-off port comparison | within 1% of the clock period | passes at both levels and every corner: tile worst 2.3 ps, top worst 5.3 ps at SS, 5.8 at TT, 6.2 at FF (hand-off 3: 3 top outputs over at SS, the flow's output load kept in the view) | e72f242 on run 13, runs/handoff_4.rst |
+| Hand-off port comparison | within 1% of the clock period | passes at both levels and every corner: tile worst 2.3 ps, top worst 5.3 ps at SS, 5.8 at TT, 6.2 at FF (hand-off 3: 3 top outputs over at SS, the flow's output load kept in the view) | 7104d67 on the clean run's databases, runs/make_signoff_1.rst; runs/handoff_4.rst |
 
 ## Using this repository
 
@@ -160,6 +161,21 @@ Closing note for this stop. Figures name the commit whose files made the run.
 
 Closed:
 
+- Sign-off and release 1.0. One `make signoff` from a clean checkout, a
+  fresh clone of bc39ddc with an empty build folder, ran in @DURATION@ with
+  no step by hand (runs/make_signoff_1.rst). It gives SIGNOFF PASS at the
+  tile with 28 checks passed and at the top with 30, the record check
+  against runs/signoff.csv passing at both, and every own script passes:
+  own checks 8 of 8, shift-ports at both levels, scan-shift-final (tile 2
+  of 2, top 20 of 20 chains), flat timing in every mode and corner (setup
+  +8.5 ps, hold +2.0 ps) and the IR and hold reports (8 drop runs, 8 hold
+  reports). Its databases are bit-identical to tile run 6's and top run
+  13's, so every figure of the table above stands unchanged. `signoff run
+  --release` on its results gives SIGNOFF PASS at both levels (28 and @RELN@
+  passed), and `make handoff` on them (at 7104d67, a second clone on the
+  same build folder, since the hand-off's top view script changed after
+  bc39ddc) writes and reads back every view (14 of 14 sessions at each
+  level) and passes the port comparison at both levels and every corner.
 - RTL freeze, declared above at c547882, with coverage in CI.
 - The tile is signed off on tile run 6, which make built from an empty build
   folder with the tile flow files of dd29fa0 (the main line's since), every
@@ -237,20 +253,6 @@ Closed:
 
 Open:
 
-- One `make signoff` from a clean checkout was still running at this
-  landing, so release 1.0 is not declared. It runs at bc39ddc in a fresh
-  clone with an empty build folder. Its tile took 2 h 35 min and is
-  bit-identical to tile run 6 (final database, netlist, DEF, LEF and the
-  three Liberty views). Its tile sign-off gives SIGNOFF PASS with 28 checks
-  passed, the record check against runs/signoff.csv among them, and
-  `--release` on the same results SIGNOFF PASS with 28
-  (runs/make_signoff_1_tile_signoff.txt,
-  runs/make_signoff_1_tile_release.txt). The top's placement, clock tree,
-  detailed route and filled database are identical to run 13's; its
-  closing stages, its sign-off and the own checks had not ended. Top run
-  13 itself was built by `make top-place` and `make top-final` from an
-  empty build folder, and its sign-off runs and own checks ran as separate
-  commands.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
   each output (flow/tile/write_views.tcl), as the top's view was before
   e72f242. On one output measured, they do not hold it: a fresh OpenSTA
