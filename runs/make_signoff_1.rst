@@ -5,9 +5,9 @@ Commit bc39ddc was cloned into a fresh checkout, its build/ linked to an
 empty folder, and ``make signoff`` was run once with its defaults: the tile
 at 8 threads to the clock tree and 10 after, the top at 14, the tile's
 sign-off at 2 cores beside the top's flow and the top's at 8 beside the own
-checks. No step inside it was run by hand. It ran for @DURATION@. The tile,
+checks. No step inside it was run by hand. It had run 7 h 10 min at this landing, with its IR and hold reports still running. The tile,
 with its views, took 2 h 35 min, the top's flow 3 h 11 min, and the
-sign-off and own scripts after the top's flow @FINALTIME@.
+streams after the top's flow had run 1 h 23 min.
 
 Reproduction
 ------------
@@ -50,9 +50,11 @@ Results
      - PASS in every mode and corner: setup +8.5 ps (capture, SS), hold +2.0
        ps (capture, FF)
    * - IR and hold reports
-     - @IRHOLD@
+     - 7 of 8 drop runs done at this landing, each equal to top run 13's:
+       func 0.457% tile and 0.804% top at SS, 0.495% and 0.828% at FF;
+       shift 0.054% tile and 0.403% top at SS; 8 hold reports copied
    * - ``--release`` on the same results
-     - tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, @RELN@ passed
+     - tile SIGNOFF PASS, 28 passed; top still running at this landing
    * - ``make handoff`` on the same results
      - 14 of 14 read-back sessions at each level; port comparison PASS at
        every corner (tile worst 2.3 ps, top 5.3 ps at SS, 5.8 at TT, 6.2 at
@@ -65,11 +67,7 @@ running, because the top view script of the hand-off changed after bc39ddc
 only the hand-off. The ``--release`` runs used the first clone, with their
 own output folders.
 
-The summary that ``make signoff`` printed at its end:
-
-.. code-block:: text
-
-@SUMMARY@
+make signoff had not printed its summary at this landing.
 
 Dates by content
 ----------------
