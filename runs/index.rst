@@ -425,7 +425,7 @@ violations. A record of each run that decided something is beside this table.
      - 0
      - 0 (as top run 13)
      - 4,351
-     - make_signoff_1.rst, make_signoff_1_top_signoff.txt, make_signoff_1_top_release.txt
+     - make_signoff_1.rst, make_signoff_1_top_signoff.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

@@ -54,7 +54,7 @@ on databases bit-identical to tile run 6's and top run 13's.
 | Top DRC | clean | pass (148 of 740 windows drawn) | b6153d3 |
 | Top power, test=peak, TT | recorded | 97.33 mW for the block | b6153d3, runs/signoff.csv |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations in each of the three routes (the first 30 min at 14 threads; the clock and hold stage and the closing stage each route every net again); GDS written | b6153d3, runs/perm_top_route_9.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; --release still running at this landing (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt, runs/make_signoff_1_top_release.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; --release still running at this landing (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, 1f51c41 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 1f51c41 |
 | Partitioned interval per group | 1 cycle | 1 | bench, 1f51c41 |
