@@ -34,8 +34,8 @@ port comparison at both levels and every corner.
      - the clean ``make signoff`` at bc39ddc, whose tile is bit-identical to
        tile run 6 (flow files of dd29fa0)
    * - perm_top
-     - SIGNOFF PASS, 30 passed; with ``--release``, still running at
-       this landing
+     - SIGNOFF PASS, 30 passed; with ``--release``, SIGNOFF PASS, 30
+       passed
      - the clean ``make signoff`` at bc39ddc, whose top is bit-identical to
        top run 13 (flow files of b6153d3)
 

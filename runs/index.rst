@@ -418,7 +418,7 @@ violations. A record of each run that decided something is beside this table.
    * - top 14
      - bc39ddc
      - 2
-     - the top inside the same make signoff on tile 7; bit-identical to top run 13 (placement, tree, routes, final database, netlist and DEF); sign-off SIGNOFF PASS, 30 passed, --release still running at this landing
+     - the top inside the same make signoff on tile 7; bit-identical to top run 13 (placement, tree, routes, final database, netlist and DEF); sign-off SIGNOFF PASS, 30 passed, --release SIGNOFF PASS, 30 passed
      - +5.4 (sign-off, SS)
      - 0
      - +2.0 (sign-off, FF)

@@ -54,7 +54,7 @@ Results
        func 0.457% tile and 0.804% top at SS, 0.495% and 0.828% at FF;
        shift 0.054% tile and 0.403% top at SS; 8 hold reports copied
    * - ``--release`` on the same results
-     - tile SIGNOFF PASS, 28 passed; top still running at this landing
+     - tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed
    * - ``make handoff`` on the same results
      - 14 of 14 read-back sessions at each level; port comparison PASS at
        every corner (tile worst 2.3 ps, top 5.3 ps at SS, 5.8 at TT, 6.2 at

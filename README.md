@@ -21,7 +21,7 @@ ps at SS, hold +2.0 ps at FF), and every own script of `make signoff`
 passes, flat timing across both levels among them (setup +8.5 ps, hold +2.0
 ps). Its IR and hold reports (7 of 8 drop runs done, each equal to top run
 13's) were still running at this landing. `signoff run --release` passes
-at the tile on its results (the top's was still running), and
+at both levels on its results (28 and 30 checks passed), and
 `make handoff` on them writes every view, reads each back and passes the
 port comparison at both levels and every corner. Its databases are
 bit-identical to those of tile run 6 and top run 13, whose records give the
@@ -54,7 +54,7 @@ on databases bit-identical to tile run 6's and top run 13's.
 | Top DRC | clean | pass (148 of 740 windows drawn) | b6153d3 |
 | Top power, test=peak, TT | recorded | 97.33 mW for the block | b6153d3, runs/signoff.csv |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations in each of the three routes (the first 30 min at 14 threads; the clock and hold stage and the closing stage each route every net again); GDS written | b6153d3, runs/perm_top_route_9.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; --release still running at this landing (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; with --release, SIGNOFF PASS, 30 passed (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, 1f51c41 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 1f51c41 |
 | Partitioned interval per group | 1 cycle | 1 | bench, 1f51c41 |
@@ -174,8 +174,8 @@ Closed:
   +8.5 ps, hold +2.0 ps) and the IR and hold reports (7 of 8 drop runs done and equal to run 13's, the last still running at this landing; 8 hold
   reports). Its databases are bit-identical to tile run 6's and top run
   13's, so every figure of the table above stands unchanged. `signoff run
-  --release` on its results gives SIGNOFF PASS at the tile (28 passed);
-  the top's was still running at this landing, and `make handoff` on them (at 7104d67, a second clone on the
+  --release` on its results gives SIGNOFF PASS at both levels (28 and 30
+  passed, runs/make_signoff_1_top_release.txt), and `make handoff` on them (at 7104d67, a second clone on the
   same build folder, since the hand-off's top view script changed after
   bc39ddc) writes and reads back every view (14 of 14 sessions at each
   level) and passes the port comparison at both levels and every corner.
