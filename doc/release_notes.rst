@@ -12,12 +12,10 @@ built at SLICE_WIDTH = 2.
 Verdict
 -------
 
-Release 1.0 is declared once one ``make signoff`` from a clean checkout has
-ended. One was running at this landing, in a
+Release 1.0 is declared on one ``make signoff`` from a clean checkout, a
 fresh clone of bc39ddc with an empty build folder, which built both levels,
 ran the sign-off command at both (SIGNOFF PASS) and every own script,
-each passing, with its IR and hold reports still running
-(runs/make_signoff_1.rst). Its databases are bit-identical to those of tile
+each passing, and ended with exit 0 (runs/make_signoff_1.rst). Its databases are bit-identical to those of tile
 run 6 and top run 13, so the figures below are theirs. ``make handoff`` on
 its results (at 7104d67) writes and reads back every view and passes the
 port comparison at both levels and every corner.
@@ -48,7 +46,7 @@ Building the release
 Every result is built by make from the committed files. You need the tools
 that the README lists, the sign-off command among them. Link build/ to a
 folder outside the checkout, then run ``make signoff``: on a machine with 15
-cores and 48 GB of memory the clean run had taken 7 h 10 min at this landing, of which the tile
+cores and 48 GB of memory the clean run took 7 h 12 min, of which the tile
 took 2 h 35 min and the top 3 h 11 min. Run ``make handoff`` after it.
 
 .. list-table::

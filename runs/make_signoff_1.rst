@@ -5,9 +5,9 @@ Commit bc39ddc was cloned into a fresh checkout, its build/ linked to an
 empty folder, and ``make signoff`` was run once with its defaults: the tile
 at 8 threads to the clock tree and 10 after, the top at 14, the tile's
 sign-off at 2 cores beside the top's flow and the top's at 8 beside the own
-checks. No step inside it was run by hand. It had run 7 h 10 min at this landing, with its IR and hold reports still running. The tile,
+checks. No step inside it was run by hand. It ended with exit 0 after 7 h 12 min. The tile,
 with its views, took 2 h 35 min, the top's flow 3 h 11 min, and the
-streams after the top's flow had run 1 h 23 min.
+streams after the top's flow 1 h 26 min.
 
 Reproduction
 ------------
@@ -50,9 +50,9 @@ Results
      - PASS in every mode and corner: setup +8.5 ps (capture, SS), hold +2.0
        ps (capture, FF)
    * - IR and hold reports
-     - 7 of 8 drop runs done at this landing, each equal to top run 13's:
-       func 0.457% tile and 0.804% top at SS, 0.495% and 0.828% at FF;
-       shift 0.054% tile and 0.403% top at SS; 8 hold reports copied
+     - PASS, 8 drop runs and 8 hold reports, each drop equal to top run
+       13's: func 0.457% tile and 0.804% top at SS, 0.495% and 0.828% at
+       FF; shift 0.054% and 0.403% at SS, 0.051% and 0.435% at FF
    * - ``--release`` on the same results
      - tile SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed
    * - ``make handoff`` on the same results
@@ -67,7 +67,25 @@ running, because the top view script of the hand-off changed after bc39ddc
 only the hand-off. The ``--release`` runs used the first clone, with their
 own output folders.
 
-make signoff had not printed its summary at this landing.
+The summary that ``make signoff`` printed at its end:
+
+.. code-block:: text
+
+   stream tile_signoff: done
+   stream top_flow: done
+   stream own_checks: done
+   stream top_signoff: done
+   own checks: 8 passed, failed: none
+   stream own_checks: done
+   SIGNOFF PASS perm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   stream tile_signoff: done
+   stream top_flow: done
+   SIGNOFF PASS perm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: setup margin 8.5 ps (capture/slow)
+   flat: hold margin  2.0 ps (capture/fast)
+   flat: PASS
+   ir_hold_reports: PASS 8 drop runs and 8 hold reports
+   stream top_signoff: done
 
 Dates by content
 ----------------

@@ -12,15 +12,13 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design passes sign-off at both levels; release 1.0 is declared once
-the run below has ended. One `make signoff`
+The design is **signed off**, and this is release 1.0. One `make signoff`
 from a clean checkout (bc39ddc, a fresh clone with an empty build folder,
 runs/make_signoff_1.rst) gives SIGNOFF PASS at both levels, the tile with 28
 checks passed (setup +7.8 ps, hold +3.1 ps) and the top with 30 (setup +5.4
 ps at SS, hold +2.0 ps at FF), and every own script of `make signoff`
 passes, flat timing across both levels among them (setup +8.5 ps, hold +2.0
-ps). Its IR and hold reports (7 of 8 drop runs done, each equal to top run
-13's) were still running at this landing. `signoff run --release` passes
+ps), and its IR and hold reports. `signoff run --release` passes
 at both levels on its results (28 and 30 checks passed), and
 `make handoff` on them writes every view, reads each back and passes the
 port comparison at both levels and every corner. Its databases are
@@ -165,13 +163,13 @@ Closing note for this stop. Figures name the commit whose files made the run.
 Closed:
 
 - Sign-off and release 1.0. One `make signoff` from a clean checkout, a
-  fresh clone of bc39ddc with an empty build folder, had run 7 h 10 min at this landing, with
+  fresh clone of bc39ddc with an empty build folder, ran in 7 h 12 min with
   no step by hand (runs/make_signoff_1.rst). It gives SIGNOFF PASS at the
   tile with 28 checks passed and at the top with 30, the record check
   against runs/signoff.csv passing at both, and every own script passes:
   own checks 8 of 8, shift-ports at both levels, scan-shift-final (tile 2
   of 2, top 20 of 20 chains), flat timing in every mode and corner (setup
-  +8.5 ps, hold +2.0 ps) and the IR and hold reports (7 of 8 drop runs done and equal to run 13's, the last still running at this landing; 8 hold
+  +8.5 ps, hold +2.0 ps) and the IR and hold reports (8 drop runs, equal to run 13's, and 8 hold
   reports). Its databases are bit-identical to tile run 6's and top run
   13's, so every figure of the table above stands unchanged. `signoff run
   --release` on its results gives SIGNOFF PASS at both levels (28 and 30
