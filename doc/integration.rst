@@ -92,8 +92,8 @@ itself.
    ring_rst_n rises.
 
 You can reset either domain alone at any time. After a core reset alone, write
-MODE again if you want full-width mode, and write the prefetch vectors again
-before you start a prefetch. After a ring reset alone, send again any frame
+MODE with the mode that you want, and write the prefetch vectors again before
+you start a prefetch. After a ring reset alone, send again any frame
 that was on the ring when the reset fell, because a frame in progress is lost.
 Do not send frames during a core reset, because only the first frame to each
 node is kept until the reset ends.
@@ -177,8 +177,9 @@ test_mode and scan_en only while scan_clk is stopped, because the top's
 implementation constraints give their paths four cycles of the capturing
 clock:
 
-1. Hold scan_clk low and raise test_mode. Raise scan_en at least 4 ring_clk
-   cycles later. Raised together, scan_en can switch the tiles' clock muxes
+1. Hold scan_clk low and raise test_mode. Both clocks at the flops stop
+   within one cycle after test_mode rises and stay stopped until scan_en
+   rises and falls. Raise scan_en at least 4 ring_clk cycles later. Raised together, scan_en can switch the tiles' clock muxes
    while core_clk is high and cut its last pulse short.
 2. Wait at least 4 ring_clk cycles more, so that both clock controllers have
    stopped their clocks.

@@ -208,7 +208,11 @@ The result port has no back-pressure.
        times`_
    * - Operands behind a miss
      - The group accepts at most one more operand while the miss waits, then
-       op_ready stays low until the missing operand has entered the arrays
+       op_ready stays low until the missing operand has entered the arrays,
+       and is high again in the cycle after the edge at which it enters
+   * - Hit behind a miss
+     - An operand that waited behind a miss and hits enters the input array
+       one edge after it, so its result follows the miss's by one cycle.
    * - Another group
      - Unaffected by a miss or a stream in this group
 
@@ -257,7 +261,7 @@ For example, at ``B = 4`` a vector launched at edge 10 lets every group accept
 its next part at edge 13, and that vector launches at edge 14. A group that is
 late only delays the launch, and after the launch all groups restart in the
 same cycle. Before the first launch after a reset or a mode change, rule 2
-does not apply.
+does not apply, and rule 3 holds from the cycle after the mode applies.
 
 A vector waits for all eight parts for as long as that takes. Only a core reset
 clears a vector whose parts never all arrive.
@@ -358,9 +362,15 @@ A partitioned miss also waits for the permutes ahead of it to leave the input
 array, because the bank must not change under them. A miss accepted one edge
 after the group's previous operand has a latency of 58, and one accepted two
 edges after it 57. From three edges on it is 56.
+A miss accepted while another miss of its group waits counts its latency from
+the edge at which that miss enters the input array, and takes 58 cycles from
+there.
 Each partitioned solve that a tile runs ahead of a prefetch adds at most
 ``TILE_SOLVE_CYCLES + 2`` cycles to the prefetch time, and at most two can run
 ahead of it in each tile (see `Where requests meet`_).
+A command that waits completes within ``2 TILE_SOLVE_CYCLES + ROUTER_CYCLES +
+INDEX_BEATS + COLOUR_BEATS + 26`` core_clk cycles after the edge at which its
+last condition is met, plus the partitioned solves that run ahead of it.
 
 Derived figures
 ---------------
@@ -520,7 +530,9 @@ Where requests meet
      - A solve that has started always completes. When the solver becomes free
        with both waiting, the partitioned miss goes first. A bank solve is
        never delayed by more than one partitioned solve, so a prefetch waits
-       for at most two in each tile.
+       for at most two in each tile. A partitioned miss that finds a bank
+       solve running waits for it, which adds at most
+       ``TILE_SOLVE_CYCLES + 2`` cycles to its latency.
    * - Prefetch and full-width miss
      - They never overlap. A prefetch starts only in partitioned mode, a
        full-width miss arises only in full-width mode, and a mode change
@@ -612,11 +624,17 @@ because no route is valid).
 
 A frame that completes at its node while core reset is asserted waits in that
 node's crossing and is loaded within 16 core_clk cycles after core_rst_n
-rises. A later frame to the same node during the reset is lost, because the
-handshake cannot complete. A waiting frame may be loaded both before and after
-a reset, which has the same effect as loading it once. After a core reset you
-must write MODE again if you want full-width mode, and write the prefetch
-vectors again before a PREFETCH_START.
+rises. When the kept frame is MODE, the change applies as in `Mode change`_,
+with a bound of 32 core_clk cycles after core_rst_n rises, grown by the time
+until the block is empty. A later frame to the same node during the reset is
+lost, because the handshake cannot complete.
+
+A frame also waits after it is loaded until its handshake has ended. A core
+reset that falls less than 12 ring_clk cycles after a frame's last byte
+entered ring_in can therefore load that frame again after the reset, and the
+block then comes out of the reset in the mode that such a MODE frame wrote.
+After a core reset you must write MODE with the mode that you want, and write
+the prefetch vectors again before a PREFETCH_START.
 
 Ring reset
 ~~~~~~~~~~
