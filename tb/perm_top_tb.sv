@@ -47,6 +47,8 @@ module perm_top_tb;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 2.5;
+  // Load more shift cycles than the longest chain (1,786 flops), because the placement-ordered stitch can lengthen it
+  localparam int  SCAN_LOAD_CYCLES = 2048;
 
   // Test-mode waits of the integration notes (Test modes): at least 4 ring_clk cycles after each rise
   // of test_mode or scan_en, and 8 after the fall of scan_en, by which the capture pulses have passed
@@ -1893,9 +1895,26 @@ module perm_top_tb;
     ports_held = 0;
   endtask
 
+  // Pulse scan_clk with random scan_in on every chain
+  task automatic shift_pulses(input int pulses);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < pulses; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
+        scan_in[c] = 1'($urandom);
+      end
+      #(SCAN_PERIOD_NS / 2.0 * 1ns);
+      scan_clk = 1;
+      #(SCAN_PERIOD_NS / 2.0 * 1ns);
+      scan_clk = 0;
+      if ($isunknown({op_ready, res_valid, res_data, ring_out_data, ring_out_frame, scan_out})) begin
+        fail("unknown output in shift mode");
+      end
+    end
+  endtask
+
   task automatic run_shift();
     group_index_t routes [GROUPS];
-    int pulses;
 
     /*verilator unroll_disable*/
     for (int g = 0; g < GROUPS; g++) begin
@@ -1916,23 +1935,10 @@ module perm_top_tb;
     step_ns(TEST_WAIT_NS);
     scan_en = 1;
     step_ns(TEST_WAIT_NS);
+    note($sformatf("loading every chain, %0d shift cycles per group", SCAN_LOAD_CYCLES));
+    shift_pulses(4 * SCAN_LOAD_CYCLES);
     $display("FIGURE shift_start_ns %0.1f", now_ns());
-    pulses = 4 * 256;
-    /*verilator unroll_disable*/
-    for (int p = 0; p < pulses; p++) begin
-      #(SCAN_PERIOD_NS / 2.0 * 1ns);
-      scan_clk = 1;
-      #(SCAN_PERIOD_NS / 2.0 * 1ns);
-      scan_clk = 0;
-      scan_in  = '0;
-      /*verilator unroll_disable*/
-      for (int c = 0; c < SCAN_CHAINS; c++) begin
-        scan_in[c] = 1'($urandom);
-      end
-      if ($isunknown({op_ready, res_valid, res_data, ring_out_data, ring_out_frame, scan_out})) begin
-        fail("unknown output in shift mode");
-      end
-    end
+    shift_pulses(4 * 256);
     $display("FIGURE shift_end_ns %0.1f", now_ns());
 
     scan_in = '0;
