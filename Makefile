@@ -108,7 +108,8 @@ signoff-top-run:
 signoff-checks:
 	$(call signoff_stream,status=0; $(MAKE) --no-print-directory own-checks CHECKS_THREADS=2 || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
-	  $(MAKE) --no-print-directory shift-ports || status=1; exit $$status,own_checks)
+	  $(MAKE) --no-print-directory shift-ports || status=1; \
+	  $(MAKE) --no-print-directory capture-entry-proof || status=1; exit $$status,own_checks)
 
 # Flush every chain of both final netlists
 .PHONY: scan-shift-final
@@ -149,6 +150,7 @@ $(eval $(call ci_step,tile-bench,,$(CI_SIGNOFF) --out $(CI_DIR)/tile-bench.signo
 $(eval $(call ci_step,top-mutants,top-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/top-mutants.signoff signoff/perm_top.toml --only mutants))
 $(eval $(call ci_step,tile-mutants,tile-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/tile-mutants.signoff signoff/perm_tile.toml --only mutants))
 $(eval $(call ci_step,top-coverage,top-bench,$(CI_SIGNOFF_MUTANTS) --out $(CI_DIR)/top-coverage.signoff signoff/perm_top.toml --only coverage))
+$(eval $(call ci_step,capture-entry,,$(MAKE) --no-print-directory capture-entry-proof))
 $(eval $(call ci_step,tile-place,,$(MAKE) --no-print-directory tile-place))
 $(eval $(call ci_step,tile-check,tile-place,$(CHECK_FLOORPLAN) --sanity --tile-sdc $(TILE_FLOW_SDC)))
 $(eval $(call ci_step,tile-early,tile-place,$(CI_SIGNOFF) --out $(CI_DIR)/tile-early.signoff signoff/perm_tile.toml --early $(TILE_RESULTS)/3_place.odb))
@@ -157,7 +159,7 @@ $(eval $(call ci_step,top-early,top-synth,$(CI_SIGNOFF) --out $(CI_DIR)/top-earl
 $(eval $(call ci_step,top-floorplan,top-synth,$(MAKE) --no-print-directory top-floorplan $(CI_TOP_ARGS)))
 $(eval $(call ci_step,floorplan-check,top-floorplan,$(MAKE) --no-print-directory check-floorplan TOP_CHECK_ODB=$(TOP_WORK)/floorplan.odb))
 
-CI_STEPS = top-bench tile-bench top-mutants tile-mutants top-coverage tile-place tile-check tile-early top-synth top-early top-floorplan floorplan-check
+CI_STEPS = top-bench tile-bench top-mutants tile-mutants top-coverage capture-entry tile-place tile-check tile-early top-synth top-early top-floorplan floorplan-check
 
 ci:
 	@rm -rf $(CI_DIR)

@@ -15,3 +15,9 @@ shift-ports:
 	openroad -python -exit $(PROOFS_ROOT)/tests/timing/shift_ports.py \
 	  --odb $(PROOF_TOP_ODB) --level top || status=1; \
 	exit $$status
+
+# Prove that the clock controllers wait three cycles after taking the fall of
+# scan_en, which the capture SDCs' multicycle on scan_en rests on
+.PHONY: capture-entry-proof
+capture-entry-proof:
+	bash $(PROOFS_ROOT)/tests/formal/capture_entry.sh
