@@ -9,6 +9,7 @@ tile_results=$root/build/perm_tile/results/asap7/perm_tile/base
 top_results=$root/build/perm_top/results/asap7/perm_top/base
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 levels=${*:-tile top}
+bench=${SCAN_LOAD_BENCH:-$root/tb/perm_top_tb.sv}
 
 # Give every flop and latch output 10 ps of delay
 # The models have no delay at all, so a register whose clock passes more tree
@@ -127,6 +128,22 @@ for level in $levels; do
     failed=1
     continue
   fi
+
+  # Hold the testbench's shift load to the longest chain
+  # test=shift must fill every chain with random data before its measured window.
+  longest=$(sed -n 's/^localparam int LONGEST = \([0-9]*\);/\1/p' "$work"/chains.svh)
+  load=$(sed -n 's/^ *localparam int *SCAN_LOAD_CYCLES = \([0-9]*\);.*/\1/p' "$bench")
+  if [ -z "$longest" ] || [ -z "$load" ]; then
+    echo "scan_shift: FAIL $level, the longest chain or the testbench's SCAN_LOAD_CYCLES was not found"
+    failed=1
+    continue
+  fi
+  if [ "$load" -lt "$longest" ]; then
+    echo "scan_shift: FAIL $level, test=shift loads $load shift cycles, and the longest chain holds $longest flops"
+    failed=1
+    continue
+  fi
+  echo "scan_shift: test=shift loads $load shift cycles, longest $level chain $longest flops"
 
   # Compile and shift
   echo "scan_shift: compiling $level"
