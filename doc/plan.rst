@@ -685,7 +685,11 @@ mode. In capture mode, after the fall of scan_en has been synchronized through
 three flops in the controller's own free clock, the core controller passes
 exactly two pulses (launch and capture) and the ring controller one, and both
 stop again until scan_en rises and falls again. The tile clock muxes therefore
-switch only while both of their inputs are stopped.
+switch only while both of their inputs are stopped. The launch pulse comes
+three cycles after the controller's first flop takes the fall, so the fall
+must reach every scan enable, clock gate test enable and clock mux select
+within those three cycles. The capture-mode constraints of both levels time
+this bound.
 
 Shift is staggered. scan_clk drives a two-bit counter and four clock gates in
 the spine (``perm_shift_clock_gen``), and gate ``g`` passes every fourth

@@ -9,8 +9,6 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 # Mode
 # Capture is a test mode.
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops and clock muxes take their functional inputs.
-set_case_analysis 0 [get_ports scan_en]
 # scan_clk is held low during capture, so shift_clk stays low.
 set_case_analysis 0 [get_ports shift_clk]
 
@@ -65,6 +63,43 @@ set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Capture entry
+# scan_en is left free here, because its fall is timed into every scan enable,
+# clock gate test enable and clock mux select. The spine's clock controllers
+# see the fall at their synchronizers' first stage at edge 1 and pass the
+# launch pulse at edge 4, so the fall gets three cycles of each clock from
+# the edge that it follows. Its port budget of 1800 ps leaves the top 1700 ps
+# after its own 100 ps for the repeater chain that carries scan_en across the
+# die. The top times the whole path through this tile's views.
+set_input_delay {*}$core -max 1800 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The controllers wait three cycles after the first stage samples the fall
+# (make capture-entry-proof), so the fall settles by the third edge. Hold
+# stays at the launch edge.
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en]
+# Report these paths as a group of their own, so that each corner's slack
+# reads directly.
+group_path -name capture_entry -from [get_ports scan_en]
+# The fall into a ring_clk flop or mux is bounded by one ring_clk period, a
+# third of the ring controller's wait.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# A core_clk mux must switch before the launch pulse reaches its functional
+# input, which no library check covers, so each select is checked against
+# the clock at that input.
+foreach mux [get_cells *u_core_mux?u_cell] {
+  set name [get_full_name $mux]
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/B2] -setup 0
+}
+# The ring_clk mux's select ends the path itself and takes the same bound as
+# the ring's flops, since its clock input is ring_clk.
+set ring_selects {}
+foreach mux [get_cells *u_ring_mux?u_cell] {
+  lappend ring_selects [get_pins [get_full_name $mux]/A2] [get_pins [get_full_name $mux]/B2]
+}
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to $ring_selects
 
 # Configuration ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame ring_rst_n tile_id[*]}]

@@ -52,6 +52,15 @@ if {$stage eq "6_final"} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Check each clock mux select against its functional clock
+# The top times the fall of scan_en into capture through this view, and no
+# library check covers a mux select, so the view's scan_en arcs must hold it.
+foreach mux [get_cells {*u_core_mux?u_cell *u_ring_mux?u_cell}] {
+  set name [get_full_name $mux]
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/B2] -setup 0
+}
+
 # Drive the data inputs at the view's input slew
 # The view's setup and hold values are scalars, exactly right only at the
 # slew they were timed at. Each slew is written in its own session, and

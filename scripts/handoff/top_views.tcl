@@ -51,6 +51,14 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Check each spine clock mux select against its functional clock
+# The view's scan_en arcs then hold the fall into capture, as the tile's do.
+foreach mux [get_cells -hierarchical {*u_core_mux?u_cell *u_ring_mux?u_cell}] {
+  set name [get_full_name $mux]
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
+  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/B2] -setup 0
+}
+
 # Drive the data inputs at the view's input slew
 # test_mode and scan_en stay ideal. They select the clock muxes, whose output
 # slew takes the slowest input, so their slew would move the clock tree arcs
