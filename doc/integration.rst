@@ -198,6 +198,21 @@ clock:
 
 Shift group ``g`` holds tiles ``g`` and ``g + 4`` and spine chain ``16 + g``.
 
+The fall of scan_en in step 4 must reach every scan enable, clock gate test
+enable and clock mux select before the launch pulse, which the controllers
+pass three cycles after their first flop takes the fall. The block's capture
+constraints time this path from the scan_en pin at both levels, with three
+core_clk cycles (one ring_clk period for the ring's flops and mux), and the
+tiles' views carry their part of it. The bound counts from the controllers'
+own sampling, so it does not depend on when the fall arrives or on the wire
+to the pin, as long as scan_en falls once and cleanly. In the tile's
+sign-off (1f776b5, with a budget of 1,800 ps at the tile's pin) the path
+meets setup with +263.9 ps at SS and +623.5 ps at FF, and hold with +80.7
+and +29.6 ps. The top's sign-off has not yet been run with these
+constraints. At the top's clock tree stage, with estimated wires, the worst
+path runs through a 1.4 ns repeater chain into u_tile3 and meets setup with
++467 ps at SS.
+
 Outside shift mode the scan ports carry no data, because scan_en is low and
 no flop takes its scan input. The block's func and capture constraints still
 give them a core_clk budget of 100 ps each way, so that every port is timed,
@@ -411,7 +426,9 @@ specification, section Power grid.
      - VDD 0.42%, VSS 0.46%
      - at most 0.6%
    * - Static drop in shift mode, test=shift
-     - top 0.382% at 24.8 mW, tile 0.047%, together 0.429%
+     - not yet measured with every chain full of random data; the figures
+       of the earlier test=shift, which shifted random data into only 256
+       flops of each chain, were top 0.382% at 24.8 mW and tile 0.047%
      - within the same shares
 
 Timing views

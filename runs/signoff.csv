@@ -7,21 +7,22 @@ perm_tile,bench_part_interval,1
 perm_tile,bench_part_latency,5
 perm_tile,bench_peak_end_ns,2786.6
 perm_tile,bench_peak_start_ns,1586.6
-perm_tile,bench_shift_end_ns,2997.8
-perm_tile,bench_shift_start_ns,437.8
+perm_tile,bench_shift_end_ns,23477.8
+perm_tile,bench_shift_start_ns,20917.8
 perm_tile,bench_slice_width,2
 perm_tile,cell_area_um2,3140.97
 perm_tile,core_area_um2,5610.38
 perm_tile,die_area_um2,5939.31
-perm_tile,excepted_endpoints,464
-perm_tile,exceptions,18
+perm_tile,excepted_endpoints,8511
+perm_tile,exceptions,21
 perm_tile,hold_slack_ns,0.003064
-perm_tile,max_delays_ns,1
+perm_tile,max_delays_ns,11
+perm_tile,multicycles,5
 perm_tile,period_ns,1
 perm_tile,power_mw,10.9963
-perm_tile,setup_slack_ns,0.007821
+perm_tile,setup_slack_ns,0.007749
 perm_tile,synth_cells,21012
-perm_tile,timed_endpoints,22521
+perm_tile,timed_endpoints,26155
 perm_tile,wire_length_um,146966
 perm_top,bench_full_interval,8
 perm_top,bench_full_latency,17

@@ -12,25 +12,28 @@ clock generator.
 
 ![Routed top level](runs/perm_top_routed.png)
 
-The design is **signed off**, and this is release 1.0. One `make signoff`
-from a clean checkout (bc39ddc, a fresh clone with an empty build folder,
-runs/make_signoff_1.rst) gives SIGNOFF PASS at both levels, the tile with 28
-checks passed (setup +7.8 ps, hold +3.1 ps) and the top with 30 (setup +5.4
-ps at SS, hold +2.0 ps at FF), and every own script of `make signoff`
-passes, flat timing across both levels among them (setup +8.5 ps, hold +2.0
-ps), and its IR and hold reports. `signoff run --release` passes
-at both levels on its results (28 and 30 checks passed), and
-`make handoff` on them writes every view, reads each back and passes the
-port comparison at both levels and every corner. Its databases are
-bit-identical to those of tile run 6 and top run 13, whose records give the
-closure work.
+Release 1.0 was signed off at bc39ddc: one `make signoff` from a clean
+checkout (runs/make_signoff_1.rst) gave SIGNOFF PASS at both levels, the tile
+with 28 checks passed and the top with 30, and every own script passed.
+Since then the capture-mode constraints of both levels time the fall of
+scan_en into every scan enable, clock gate and clock mux (1f776b5,
+runs/capture_entry_1.rst), and test=shift fills every chain with random data
+before its measured window (f8c1fde). **The tile is signed off again** on
+these files: SIGNOFF PASS, 27 passed, on a tile that make rebuilt from an
+empty build folder with unchanged flow files (cell area, wire length and
+power equal to tile run 6's). **The top is not yet signed off again**: its
+sign-off, flat timing, the shift-mode IR and hold reports and the hand-off
+have not been run with the new constraints and workload, so the top's rows
+below are those of release 1.0.
 
 ## Targets and results
 
 Figures at SLICE_WIDTH = 2. Each names the commit of the run that gave it.
 Sign-off figures are the sign-off command's own. The clean `make signoff` at
-bc39ddc (runs/make_signoff_1.rst) gave every figure below again, unchanged,
-on databases bit-identical to tile run 6's and top run 13's.
+bc39ddc (runs/make_signoff_1.rst) gave every figure of release 1.0 below
+again, unchanged, on databases bit-identical to tile run 6's and top run
+13's. Rows that name 1f776b5 come from the tile's sign-off on the current
+files.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +43,9 @@ on databases bit-identical to tile run 6's and top run 13's.
 | Tile routing, LVS, DRC | clean | routing, LVS and DRC pass (DRC drawn on 36 of 72 windows) | dd29fa0 |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.42%, VSS 0.46% | dd29fa0 |
 | Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, the record check among them; with --release, SIGNOFF PASS, 28 passed (tile run 6: 27 with --record, and 28 with --release) | bc39ddc, runs/make_signoff_1_tile_signoff.txt, runs/make_signoff_1_tile_release.txt |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record (release 1.0 at bc39ddc: 28 passed, and 28 with --release) | 1f776b5, runs/perm_tile_signoff_5.txt |
+| Capture entry (fall of scan_en), tile, sign-off | 0 ps | setup +263.9 ps at SS, +623.5 ps at FF; hold +80.7 ps at SS, +29.6 ps at FF | 1f776b5, runs/capture_entry_1.rst |
+| Capture entry, top, sign-off | 0 ps | not yet run; +467 ps setup at SS on the rebuilt top's clock tree stage, estimated wires | 1f776b5, runs/capture_entry_1.rst |
 | Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
 | Hold, top, sign-off, every mode | 0 ps | +2.0 ps at FF (inside the spine's router), +7.7 ps at TT, +9.1 ps at SS; shift +26.7 ps at FF | b6153d3 |
 | Slew, top | 0.32 ns | pass, worst 0.294 ns at SS (_33000_/C1) | b6153d3 |
@@ -68,7 +73,7 @@ on databases bit-identical to tile run 6's and top run 13's.
 | SLVT share | at most 28% of cells | tile 15.81%, top 9.90%, block 14.89% (make own-slvt) | b6153d3 |
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | b6153d3 |
 | Idle power | at most 15% of peak | 3.06 mW, 3.1% of the 97.33 mW peak | b6153d3, make own-idle-power |
-| Shift-mode IR drop | within the shares | tile 0.047%, top 0.382% at 24.8 mW, together 0.429% | b6153d3, make own-shift-ir |
+| Shift-mode IR drop | within the shares | not yet measured with every chain full of random data; the earlier window, random data in only 256 flops of each chain, gave tile 0.047%, top 0.382% at 24.8 mW, together 0.429% | b6153d3 (earlier window), make own-shift-ir |
 | Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway: -5.9 ps at FF); run 12: func hold -1.0 ps | f1fcbba on b6153d3's databases, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
@@ -109,6 +114,7 @@ Other targets:
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, flat timing and the IR and hold reports; the tile's sign-off runs beside the top's flow, and the top's sign-off, then flat timing and the IR and hold reports, beside the own checks, each stream logging to build/signoff_logs |
 | `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF (a late view for max and an early view for min), netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
+| `make capture-entry-proof` | SBY proof that the clock controllers pass no pulse until three edges after taking the fall of scan_en, the reason for the capture SDCs' multicycle, also run on a bad input |
 | `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
 Thread counts are pinned in flow/tile.mk and flow/top.mk (tile 8 to the
@@ -162,108 +168,71 @@ Closing note for this stop. Figures name the commit whose files made the run.
 
 Closed:
 
-- Sign-off and release 1.0. One `make signoff` from a clean checkout, a
-  fresh clone of bc39ddc with an empty build folder, ran in 7 h 12 min with
-  no step by hand (runs/make_signoff_1.rst). It gives SIGNOFF PASS at the
-  tile with 28 checks passed and at the top with 30, the record check
-  against runs/signoff.csv passing at both, and every own script passes:
-  own checks 8 of 8, shift-ports at both levels, scan-shift-final (tile 2
-  of 2, top 20 of 20 chains), flat timing in every mode and corner (setup
-  +8.5 ps, hold +2.0 ps) and the IR and hold reports (8 drop runs, equal to run 13's, and 8 hold
-  reports). Its databases are bit-identical to tile run 6's and top run
-  13's, so every figure of the table above stands unchanged. `signoff run
-  --release` on its results gives SIGNOFF PASS at both levels (28 and 30
-  passed, runs/make_signoff_1_top_release.txt), and `make handoff` on them (at 7104d67, a second clone on the
-  same build folder, since the hand-off's top view script changed after
-  bc39ddc) writes and reads back every view (14 of 14 sessions at each
-  level) and passes the port comparison at both levels and every corner.
-- RTL freeze, declared above at c547882, with coverage in CI.
-- The tile is signed off on tile run 6, which make built from an empty build
-  folder with the tile flow files of dd29fa0 (the main line's since), every
-  port buffer held beside its pin (DR-33). `signoff run
-  signoff/perm_tile.toml --record` gives SIGNOFF PASS with 27 checks passed:
-  setup +7.8 ps, hold +3.1 ps, power 11.00 mW, IR VDD 0.42% and VSS 0.46%
-  (runs/perm_tile_trial_1.rst, runs/perm_tile_signoff_4.txt), and with
-  `--release` SIGNOFF PASS with 28 (runs/perm_tile_release_2.txt).
-- The top is signed off on top run 13, which make built from an empty build
-  folder with the flow files of b6153d3 on tile run 6's views, with no stage
-  run by hand (runs/perm_top_route_9.rst). `signoff run
-  signoff/perm_top.toml --record` at 1f51c41 gives SIGNOFF PASS with 29
-  checks passed: setup +5.4 ps at SS, hold +2.0 ps at FF, slew (worst 0.294
-  ns), routing, LVS, DRC (148 of 740 windows), IR (VDD 0.76%, VSS 0.71%),
-  power (97.33 mW), gatesim, equiv, bench, coverage, mutants, crossings,
-  clocks and port-register skew (runs/perm_top_signoff_10.txt). With
-  `--release` it gives SIGNOFF PASS with 30 (d9b226c,
-  runs/perm_top_release_2.txt).
-  The first sign-off run of these results failed only its crossings check:
-  the placement-ordered stitch had put the configuration crossing's
-  held_data[0] register last on chain 19, and the chain-tail entry named
-  held_data[1]; it now names every held_data register
-  (runs/perm_top_signoff_10_first.txt).
-- Flat timing across both levels (make flat-timing, f1fcbba, on run 13's
-  sign-off extraction) passes in every mode and corner: setup +8.5 ps at SS,
-  hold +2.0 ps at FF (run 12: -1.0 ps in func, -16.8 ps in shift). In func
-  and capture the lane inputs now meet hold with +5.3 ps at the tile
-  boundary, with the tile's port buffers at their pins. In shift the flat
-  session leaves out, as the tiles' views do, the paths into and out of the
-  tiles' functional pins, which make shift-ports proves false while scan_en
-  is high; timed anyway through the SDFH cell's one D hold arc without an SE
-  condition, they read -5.9 ps at FF, and run 12's shift misses were of this
-  class.
-- Slew at the tiles' output pins and at the ports (DR-34): make
-  report-tile-nets on run 13 finds none of 2,456 tile output nets above 90%
-  of the 0.32 ns limit at SS (worst 0.220 ns), and the output ports read at
-  most 0.144 ns (run 12: 0.657 ns at scan_out[15], 0.296 ns on a ring net).
-  Repeaters placed before the first global route split the 37 output-port
-  and ring nets longer than 130 um (42 cells).
-- The own checks of `make signoff` on run 13 pass: make own-checks 8 of 8
-  (idle power 3.1% of peak, shift-mode drop 0.429% together, SLVT share
-  14.89% of the block, floorplan 25 of 25, four-state, capture pulses on the
-  RTL and both final netlists, the W = 8 mutant tests; the clock-path slew
-  check does not apply, since no SDC limits clock-path slew), make
-  shift-ports at both levels, make scan-shift-final (tile 2 of 2, top 20 of
-  20 chains), make flat-timing, and make ir-hold-reports (8 drop runs and 8
-  hold reports: func drop at 1.25 times peak 0.457% tile and 0.804% top at
-  SS, 0.495% and 0.828% at FF; worst top hold +9.1 and +2.0 ps in func,
-  +66.1 and +26.7 ps in shift).
-- Hand-off on run 13 (make handoff at e72f242, runs/handoff_4.rst): every
-  view of both levels is written and read back (14 of 14 sessions at each
-  level), and the port comparison passes at both levels and every corner
-  (tile worst 2.3 ps; top 5.3 ps at SS, 5.8 at TT, 6.2 at FF). Hand-off 3
-  (d9b226c) had failed the top at SS on scan_out[16] to [18], with every
-  top output 8 to 11 ps late in the view: the view session kept the flow
-  SDC's 3 fF output load in every clock-to-output table, and the
-  integrator's load came on top. The view constraints now drop set_load as
-  they drop set_driving_cell. signoff/pending is empty.
-- The integration notes give run 13's clock insertion, power and drop, the
-  pin map by edge and layer (`make pin-map`; run 13 gives the same tables),
-  the supply bumps, and what was not run or checked.
-- Mutant survivors: make formal-mutants proves five of the six survivors
-  equal to the original RTL, and each proof fails on a mutant that the bench
-  kills.
-- `make signoff` now runs its parts in streams side by side (the tile's
-  sign-off beside the top's flow; the top's sign-off, then flat timing and
-  the IR and hold reports, beside the own checks), and make dates the
-  checkout's files by content, so that a build folder kept under a new
-  checkout keeps its stages (bc39ddc). On a scratch build folder, a second
-  fresh clone found the tile's synthesis up to date, and without the
-  manifest it synthesized again.
-- `bash .ci/run` on a clean clone of bc39ddc, with an empty HOME: 12
-  passed, 0 failed. Later commits change the hand-off's top view script,
-  comments, documents and signoff/pending only.
+- Interface guide and integration notes (c5e389e). A core reset that falls
+  less than 12 ring_clk cycles after a frame's last byte entered ring_in can
+  load that frame again after the reset, so a MODE frame can set its mode
+  again. Both documents say so and tell you to write MODE with the mode that
+  you want after a core reset. Eight gaps are filled: the bound for a MODE
+  frame kept through a core reset, a miss behind a miss, the rise of
+  op_ready after a miss, a hit behind a miss, rule 3 before the first
+  full-width launch, a miss behind a bank solve, a prefetch command that
+  waited, and the stopped clocks after test_mode rises.
+- The fall of scan_en into capture is timed (1f776b5,
+  runs/capture_entry_1.rst). The capture SDCs of both levels leave scan_en
+  free and give its paths to every SE pin, clock gate test enable and clock
+  mux select three cycles of the capturing clock, in the path group
+  capture_entry. make capture-entry-proof (b17965c) proves the controllers'
+  three-edge wait that the multicycle rests on, and fails on a controller
+  that starts one edge early. The tile's views carry the mux checks, so the
+  top times each tile's part through them. `signoff run --early` passes
+  constrained, exceptions and sdc at both levels. In the tile's sign-off the
+  path meets setup with +263.9 ps at SS and +623.5 ps at FF, and hold with
+  +80.7 and +29.6 ps.
+- test=shift fills every chain with random data before its measured window
+  (f8c1fde): 2,048 shift cycles per group, more than the longest chain's
+  1,786 flops. The RTL bench passes at both levels (17 of 17). make
+  scan-shift-final now fails when the testbench's load is shorter than the
+  longest chain (8b93f66; seen to fail with 1,000).
+- The tile is signed off on the current files. make rebuilt it from an empty
+  build folder with unchanged flow files (cell area 3,140.97 um2, wire
+  146,966 um and power 10.9963 mW, as tile run 6). `signoff run
+  signoff/perm_tile.toml --record` at 1f776b5 gives SIGNOFF PASS with 27
+  passed: setup +7.7 ps, hold +3.1 ps (runs/perm_tile_signoff_5.txt). Its
+  figures are in runs/signoff.csv.
+- `bash .ci/run` on a clean clone of 8b93f66 with an empty HOME: 13 passed,
+  0 failed, the capture entry proof among them. Later commits change the
+  capture SDCs, the view scripts, documents and run records; `signoff run
+  --early` was run on the changed SDCs at both levels.
+- Release 1.0 at bc39ddc stands as recorded in runs/make_signoff_1.rst.
 
 Open:
 
+- The top is not signed off on the current files. Its sign-off with the new
+  capture constraints, flat timing, the own checks, the IR and hold reports
+  and the hand-off were not run. The build folder was lost between
+  sessions, and the top's flow, rebuilt by make from an empty folder on the
+  new tile views, was still running when this stop landed. Its
+  runs/signoff.csv rows hold the earlier test=shift's window, so its first
+  sign-off needs `--record`.
+- Shift-mode power and IR drop with every chain full of random data are not
+  yet measured. The earlier window's figures (tile 0.047%, top 0.382% at
+  24.8 mW) are kept in the tables only as such.
+- The implementation constraints still launch scan_en on the shift clocks
+  only, so the flow does not see the capture entry bound. It is met at
+  sign-off, but the top's scan_en reaches u_tile3 through a 1.4 ns repeater
+  chain (+467 ps at SS on the clock tree stage, estimated wires).
+- The top's SDC counts on the core controller's first flop taking its clock
+  less than 100 ps after the mean register arrival. That was measured only on
+  the rebuilt top's clock tree stage (15.9 ps; the ring controller's 100.9
+  ps, where the ring's paths have nanoseconds to spare).
+- The hand-off's port comparison skips scan_en and test_mode, so the views'
+  scan_en arcs are not compared with the netlist.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
-  each output (flow/tile/write_views.tcl), as the top's view was before
-  e72f242. On one output measured, they do not hold it: a fresh OpenSTA
-  session on the tile's netlist gives beat_out_data[29] 465.5 ps at SS with
-  no load and 474.3 ps with 3 fF, the late view 465.5 and 474.1 ps (its
-  net, 0.26 fF, is below the load; the top's 5.93 fF net was above it).
-  The other outputs were not measured so; the tile's port comparison
-  agrees within 0.4 ps on every output.
-- The margins are thin: top setup +5.4 ps at SS (op_index[833] into
-  u_tile7), top hold +2.0 ps at FF, tile hold +3.1 ps in shift at FF.
+  each output (flow/tile/write_views.tcl). On one output measured, they do
+  not hold it (beat_out_data[29], 465.5 ps at SS in the view and the
+  netlist without load); the other outputs were not measured so.
+- The margins are thin: top setup +5.4 ps at SS, top hold +2.0 ps at FF,
+  tile hold +3.1 ps in shift at FF (release 1.0).
 - In shift, flat timing leaves 2,331 top endpoints without a constrained
   path, those reached only through the tiles' functional pins, as the
   view-based timing does.
