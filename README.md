@@ -19,7 +19,7 @@ Since then the capture-mode constraints of both levels time the fall of
 scan_en into every scan enable, clock gate and clock mux (1f776b5,
 runs/capture_entry_1.rst), and test=shift fills every chain with random data
 before its measured window (f8c1fde). **The tile is signed off again** on
-these files: SIGNOFF PASS, 27 passed, on a tile that make rebuilt from an
+these files: SIGNOFF PASS, 27 passed, and 28 with --release, on a tile that make rebuilt from an
 empty build folder with unchanged flow files (cell area, wire length and
 power equal to tile run 6's). **The top is not yet signed off again**: its
 sign-off, flat timing, the shift-mode IR and hold reports and the hand-off
@@ -43,7 +43,7 @@ files.
 | Tile routing, LVS, DRC | clean | routing, LVS and DRC pass (DRC drawn on 36 of 72 windows) | dd29fa0 |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.42%, VSS 0.46% | dd29fa0 |
 | Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record (release 1.0 at bc39ddc: 28 passed, and 28 with --release) | 1f776b5, runs/perm_tile_signoff_5.txt |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record; with --release, SIGNOFF PASS, 28 passed, the record check among them (release 1.0 at bc39ddc: 28 and 28) | 1f776b5, runs/perm_tile_signoff_5.txt, runs/perm_tile_release_3.txt |
 | Capture entry (fall of scan_en), tile, sign-off | 0 ps | setup +263.9 ps at SS, +623.5 ps at FF; hold +80.7 ps at SS, +29.6 ps at FF | 1f776b5, runs/capture_entry_1.rst |
 | Capture entry, top, sign-off | 0 ps | not yet run; +467 ps setup at SS on the rebuilt top's clock tree stage, estimated wires | 1f776b5, runs/capture_entry_1.rst |
 | Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
@@ -198,7 +198,9 @@ Closed:
   146,966 um and power 10.9963 mW, as tile run 6). `signoff run
   signoff/perm_tile.toml --record` at 1f776b5 gives SIGNOFF PASS with 27
   passed: setup +7.7 ps, hold +3.1 ps (runs/perm_tile_signoff_5.txt). Its
-  figures are in runs/signoff.csv.
+  figures are in runs/signoff.csv, and `--release` on the same results gives
+  SIGNOFF PASS with 28 passed, the record check among them
+  (runs/perm_tile_release_3.txt).
 - `bash .ci/run` on a clean clone of 8b93f66 with an empty HOME: 13 passed,
   0 failed, the capture entry proof among them. Later commits change the
   capture SDCs, the view scripts, documents and run records; `signoff run
