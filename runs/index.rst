@@ -429,14 +429,14 @@ violations. A record of each run that decided something is beside this table.
    * - tile 8
      - 1f776b5
      - 2
-     - the tile rebuilt by make from an empty build folder with unchanged flow files; capture mode now times the fall of scan_en (capture_entry +263.9 ps setup at SS, +29.6 ps hold at FF); sign-off with --record SIGNOFF PASS, 27 passed
+     - the tile rebuilt by make from an empty build folder with unchanged flow files; capture mode now times the fall of scan_en (capture_entry +263.9 ps setup at SS, +29.6 ps hold at FF); sign-off with --record SIGNOFF PASS, 27 passed, --release SIGNOFF PASS, 28 passed
      - +7.7 (sign-off, capture SS)
      - 0
      - +3.1 (sign-off, shift FF)
      - 0
      - 0 (routing passes)
      - 3,141
-     - capture_entry_1.rst, perm_tile_signoff_5.txt
+     - capture_entry_1.rst, perm_tile_signoff_5.txt, perm_tile_release_3.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was
