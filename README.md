@@ -201,10 +201,10 @@ Closed:
   figures are in runs/signoff.csv, and `--release` on the same results gives
   SIGNOFF PASS with 28 passed, the record check among them
   (runs/perm_tile_release_3.txt).
-- `bash .ci/run` on a clean clone of 8b93f66 with an empty HOME: 13 passed,
-  0 failed, the capture entry proof among them. Later commits change the
-  capture SDCs, the view scripts, documents and run records; `signoff run
-  --early` was run on the changed SDCs at both levels.
+- `bash .ci/run` on a clean clone of 5dd24c6 with an empty HOME: 13
+  passed, 0 failed, the capture entry proof and `signoff run --early` on
+  the new capture SDCs among them. Later commits change the README and run
+  records only.
 - Release 1.0 at bc39ddc stands as recorded in runs/make_signoff_1.rst.
 
 Open:
