@@ -96,12 +96,23 @@ core_clk, SS; tile run 6 +7.8 ps in func) and hold +3.1 ps (shift, FF).
      - +623.5 ps
      - +29.6 ps
 
+Routed top
+----------
+
+The top's flow, rebuilt by make on the new tile views, finished its final
+stage just before this stop. One OpenROAD session on its 6_final.odb with
+the flow's SPEF at SS (not the sign-off extraction) gives, in
+capture_entry: setup +188.8 ps into u_tile3/scan_en (+216.8 ps into
+u_tile7), +1,157.5 ps at the spine's core_clk mux selects and +6,996 ps under
+the ring_clk bound; hold, one cycle before the launch edge, +1,009.6 ps. The
+mean core_clk arrival is 652.8 ps, the core controller's first flop takes its
+clock at 698.6 ps (45.8 ps later) and the ring controller's at 809.6 ps (ring
+mean 665.2 ps, 144.3 ps later).
+
 Not run
 -------
 
 The top's sign-off, flat timing and the hand-off with these constraints
-were not run in this session: the top's flow was rebuilt from an empty build
-folder and had reached its closing ECO when the session ended. The claim in
-the top's SDC that the core controller's first flop takes its clock less
-than 100 ps after the mean arrival was measured only on that clock tree
-stage (15.9 ps).
+were not run: the top's flow, rebuilt from an empty build folder, finished
+only at the end of this stop. The top's figures above come from the flow's
+SPEF, at SS only.

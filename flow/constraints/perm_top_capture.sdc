@@ -55,7 +55,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # than one cycle plus 100 ps after the mean register arrival of edge 0,
 # because that stage's clock arrives less than 100 ps after the mean. Three
 # cycles from the port budget are therefore no looser than the wait. The
-# ring's paths have tens of ns to spare.
+# ring's paths keep several ns of their bound to spare.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # The controllers wait three cycles after the first stage samples the fall
@@ -66,7 +66,7 @@ set_multicycle_path -setup 3 -from [get_ports scan_en]
 # the fall and scan_en rises 8 ring_clk cycles after it, when the capture
 # pulses are over (checked by the testbench at every change). At the launch
 # edge itself the check would count from the mean register arrival, which the
-# synchronizers and the spine's late leaves trail by up to 90 ps.
+# synchronizers and the spine's late leaves trail by up to 150 ps.
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 # Report these paths as a group of their own, so that each corner's slack
 # reads directly.

@@ -45,7 +45,7 @@ files.
 | Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record; with --release, SIGNOFF PASS, 28 passed, the record check among them (release 1.0 at bc39ddc: 28 and 28) | 1f776b5, runs/perm_tile_signoff_5.txt, runs/perm_tile_release_3.txt |
 | Capture entry (fall of scan_en), tile, sign-off | 0 ps | setup +263.9 ps at SS, +623.5 ps at FF; hold +80.7 ps at SS, +29.6 ps at FF | 1f776b5, runs/capture_entry_1.rst |
-| Capture entry, top, sign-off | 0 ps | not yet run; +467 ps setup at SS on the rebuilt top's clock tree stage, estimated wires | 1f776b5, runs/capture_entry_1.rst |
+| Capture entry, top, sign-off | 0 ps | sign-off not yet run; on the rebuilt top's final database with the flow's SPEF at SS, setup +188.8 ps (into u_tile3), hold +1,009.6 ps | SDC of 1f776b5; top flow files of b6153d3 on the views of 1f776b5; runs/capture_entry_1.rst |
 | Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
 | Hold, top, sign-off, every mode | 0 ps | +2.0 ps at FF (inside the spine's router), +7.7 ps at TT, +9.1 ps at SS; shift +26.7 ps at FF | b6153d3 |
 | Slew, top | 0.32 ns | pass, worst 0.294 ns at SS (_33000_/C1) | b6153d3 |
@@ -213,20 +213,21 @@ Open:
   capture constraints, flat timing, the own checks, the IR and hold reports
   and the hand-off were not run. The build folder was lost between
   sessions, and the top's flow, rebuilt by make from an empty folder on the
-  new tile views, was still running when this stop landed. Its
+  new tile views, finished only at the end of this stop. Its
   runs/signoff.csv rows hold the earlier test=shift's window, so its first
   sign-off needs `--record`.
 - Shift-mode power and IR drop with every chain full of random data are not
   yet measured. The earlier window's figures (tile 0.047%, top 0.382% at
   24.8 mW) are kept in the tables only as such.
 - The implementation constraints still launch scan_en on the shift clocks
-  only, so the flow does not see the capture entry bound. It is met at
-  sign-off, but the top's scan_en reaches u_tile3 through a 1.4 ns repeater
-  chain (+467 ps at SS on the clock tree stage, estimated wires).
+  only, so the flow does not see the capture entry bound. The top's scan_en
+  reaches u_tile3 through a long repeater chain: on the rebuilt top's final
+  database, with the flow's SPEF at SS, the bound holds with +188.8 ps
+  (runs/capture_entry_1.rst). Sign-off has not yet measured it at any corner.
 - The top's SDC counts on the core controller's first flop taking its clock
-  less than 100 ps after the mean register arrival. That was measured only on
-  the rebuilt top's clock tree stage (15.9 ps; the ring controller's 100.9
-  ps, where the ring's paths have nanoseconds to spare).
+  less than 100 ps after the mean register arrival (45.8 ps on that
+  database; the ring controller's 144.3 ps, where the ring's paths keep
+  several ns of their bound). No own check holds this.
 - The hand-off's port comparison skips scan_en and test_mode, so the views'
   scan_en arcs are not compared with the netlist.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
