@@ -203,8 +203,8 @@ Closed:
   (runs/perm_tile_release_3.txt).
 - `bash .ci/run` on a clean clone of 5dd24c6 with an empty HOME: 13
   passed, 0 failed, the capture entry proof and `signoff run --early` on
-  the new capture SDCs among them. Later commits change the README and run
-  records only.
+  the new capture SDCs among them. Later commits change the README, run
+  records and two comments of the top's capture SDC only.
 - Release 1.0 at bc39ddc stands as recorded in runs/make_signoff_1.rst.
 
 Open:
