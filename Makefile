@@ -70,10 +70,10 @@ early:
 # Every level from a clean checkout: both flows, the sign-off command at both
 # levels, then the project's own checks on the final databases. The tile's
 # sign-off runs beside the top's flow, and the top's sign-off beside the own
-# checks. Flat timing reads the top sign-off's extraction, and the IR and
-# hold reports its hold reports, so both follow it. Every stream runs to its
-# end after another fails, and the target fails if any did. Each stream logs
-# to build/signoff_logs.
+# checks. Flat timing and the synchronizer clock check read the top
+# sign-off's extraction, and the IR and hold reports its hold reports, so all
+# three follow it. Every stream runs to its end after another fails, and the
+# target fails if any did. Each stream logs to build/signoff_logs.
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_TILE_CORES ?= 2
 SIGNOFF_LOGS = $(CURDIR)/build/signoff_logs
@@ -87,7 +87,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_STREAMS) || status=1; \
 	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_FINAL_STREAMS) || status=1; \
-	grep -h "^SIGNOFF\|^own checks\|^flat:\|^ir_hold_reports: [PF]\|^stream" $(SIGNOFF_LOGS)/*.log; \
+	grep -h "^SIGNOFF\|^own checks\|^flat:\|^ir_hold_reports: [PF]\|^capture_sync_clock: [PF]\|^stream" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
 # A stream's recipe logs to its own file and names its end
@@ -103,7 +103,7 @@ signoff-top-flow:
 
 signoff-top-run:
 	$(call signoff_stream,signoff run signoff/perm_top.toml -j $(SIGNOFF_RUN_CORES) \
-	  && $(MAKE) --no-print-directory -k -j2 flat-timing ir-hold-reports FLAT_JOBS=3 CHECKS_THREADS=2,top_signoff)
+	  && $(MAKE) --no-print-directory -k -j2 flat-timing ir-hold-reports capture-sync-clock FLAT_JOBS=3 CHECKS_THREADS=2,top_signoff)
 
 signoff-checks:
 	$(call signoff_stream,status=0; $(MAKE) --no-print-directory own-checks CHECKS_THREADS=2 || status=1; \

@@ -104,3 +104,11 @@ ir-hold-reports:
 	set -o pipefail; cd $(CHECKS_ROOT) && python3 scripts/checks/ir_hold_reports.py \
 	  --tile-odb $(CHECK_TILE_ODB) --top-odb $(CHECK_TOP_ODB) \
 	  --out $(CHECKS_ROOT)/build/handoff/reports --jobs $(CHECKS_THREADS) 2>&1 | tee $(CHECKS_DIR)/ir_hold_reports.log
+
+# The core controller's scan_en synchronizer takes its clock less than 100 ps
+# after the mean core_clk register arrival, as the top's capture constraints
+# (Capture entry) count on, at each corner of the top's sign-off extraction
+.PHONY: capture-sync-clock
+capture-sync-clock:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; bash $(CHECKS_ROOT)/scripts/checks/capture_sync_clock.sh 2>&1 | tee $(CHECKS_DIR)/capture_sync_clock.log
