@@ -46,37 +46,34 @@ set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Capture entry
-# scan_en is left free here, because its fall is timed into every scan enable,
-# clock gate test enable and clock mux select, in the tiles through their
-# views. Each clock controller sees the fall at its synchronizer's first stage
-# at edge 1 and passes the launch pulse at edge 4, so the fall gets three
-# cycles of each clock from the edge that it follows. The latest fall that
-# the core controller's first stage takes at edge 1 reaches the port less
-# than one cycle plus 100 ps after the mean register arrival of edge 0,
-# because that stage's clock arrives less than 100 ps after the mean. Three
-# cycles from the port budget are therefore no looser than the wait. The
-# ring's paths keep several ns of their bound to spare.
-set_input_delay {*}$core -max 100 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-# The controllers wait three cycles after the first stage samples the fall
-# (make capture-entry-proof), so the fall settles by the third edge.
-set_multicycle_path -setup 3 -from [get_ports scan_en]
-# Check hold one cycle before the launch edge. No pulse reaches a flop within
-# a cycle of either change of scan_en, because the clocks are stopped before
-# the fall and scan_en rises 8 ring_clk cycles after it, when the capture
-# pulses are over (checked by the testbench at every change). At the launch
-# edge itself the check would count from the mean register arrival, which the
-# synchronizers and the spine's late leaves trail by up to 150 ps.
-set_multicycle_path -hold 3 -from [get_ports scan_en]
+# The tester changes scan_en while scan_clk is stopped, with no timing
+# relation to core_clk or ring_clk, and each clock controller takes the fall
+# through a two-stage synchronizer. So scan_en is an asynchronous input here,
+# left free, and its fall is bounded into every scan enable, clock gate test
+# enable and clock mux select, in the tiles through their views. The core
+# controller's first stage takes the fall at some edge 1 and passes the
+# launch pulse at edge 4 (make capture-entry-proof). The fall reaches the
+# port no later than edge 1 at that first stage, so each endpoint has three
+# cycles, less 30 ps of uncertainty, from that edge to its own launch edge.
+# A bound of 2,400 ps from the port, clock latency aside, leaves 570 ps for
+# the first stage's clock to arrive after any endpoint's clock (make
+# capture-sync-clock measures it at every corner), and the path from the port
+# to the first stage only makes the fall later.
+set scan_en_bound 2400
+set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk]
+# The ring controller waits three ring_clk periods, 30 ns, so one period
+# bounds the fall into the ring's flops with 20 ns to spare.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# Hold has no meaning for an asynchronous input: the clocks are stopped
+# before the fall, and scan_en rises 8 ring_clk cycles after it, when the
+# capture pulses are over (checked by the testbench at every change).
+set_false_path -hold -from [get_ports scan_en]
 # Report these paths as a group of their own, so that each corner's slack
 # reads directly.
 group_path -name capture_entry -from [get_ports scan_en]
-# The fall into a ring_clk flop or mux is bounded by one ring_clk period, a
-# third of the ring controller's wait.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 # A core_clk mux must switch before the launch pulse reaches its functional
 # input, which no library check covers, so each select is checked against
-# the clock at that input.
+# the clock at that input, under the core_clk bound.
 foreach mux [get_cells -hierarchical *u_core_mux?u_cell] {
   set name [get_full_name $mux]
   set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
@@ -88,7 +85,7 @@ set ring_selects {}
 foreach mux [get_cells -hierarchical *u_ring_mux?u_cell] {
   lappend ring_selects [get_pins [get_full_name $mux]/A2] [get_pins [get_full_name $mux]/B2]
 }
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to $ring_selects
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $ring_selects
 
 # Configuration ring
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_data[*] ring_in_frame}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The core controller's synchronizer clock against the mean, at each corner
-# (scripts/checks/capture_sync_clock.tcl). Reads the top sign-off's netlist
+# The core controller's synchronizer clock against the scan_en endpoints'
+# clocks, at each corner (scripts/checks/capture_sync_clock.tcl). Reads the top sign-off's netlist
 # and extraction, and the tile's views that the top's sign-off reads.
 # Fails if any corner fails, times out, or gives no verdict.
 set -u -o pipefail
@@ -9,7 +9,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 signoff_dir=${SYNC_SIGNOFF_DIR:-$root/build/signoff/perm_top}
 tile_results=${SYNC_TILE_RESULTS:-$root/build/perm_tile/results/asap7/perm_tile/base}
 out=${SYNC_OUT:-$root/build/checks/capture_sync_clock}
-export SYNC_LIMIT_PS=${SYNC_LIMIT_PS:-100}
 export SYNC_SDC=${SYNC_SDC:-$root/flow/constraints/perm_top_capture.sdc}
 export SYNC_NETLIST=$signoff_dir/layout/final.v
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}

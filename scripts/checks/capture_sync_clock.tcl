@@ -1,20 +1,23 @@
-# Clock of the core controller's scan_en synchronizer, against the mean
+# Clock of the core controller's scan_en synchronizer, against the endpoints
 #
-# The top's capture constraints (Capture entry) give the fall of scan_en a
-# port budget of 100 ps from the mean core_clk register arrival and three
-# cycles from there. That is no looser than the controller's wait only while
-# the first stage of the core controller's scan_en synchronizer takes its
-# clock less than 100 ps after that mean. This session measures both on the
-# top's netlist, the tile's timing view and one corner's parasitics, and
-# fails if the first stage trails the mean by the limit or more, or if it
-# cannot measure.
+# The top's capture constraints (Capture entry) bound the fall of scan_en
+# from the port to every core_clk endpoint by scan_en_bound, clock latency
+# aside. The controller's first stage takes the fall at edge 1 and the
+# launch pulse follows at edge 4, so that bound is no looser than the wait
+# only while the first stage's late clock arrives no more than three periods
+# less 30 ps of uncertainty less the bound after the early clock of every
+# endpoint: each core_clk register's clock pin, each tile's core_clk pin
+# (the views' scan_en arcs count from it) and each core_clk mux's clock input.
+# This session measures that offset on the top's netlist, the tile's timing
+# view and one corner's parasitics, and fails if it reaches the allowance, or
+# if it cannot measure.
 #
 # Environment: SYNC_CORNER (slow, typical or fast), SYNC_NETLIST, SYNC_SPEF,
-# SYNC_TILE_LIB, SYNC_SDC, SYNC_LIMIT_PS.
+# SYNC_TILE_LIB, SYNC_SDC; SYNC_ALLOWANCE_PS replaces the allowance, to see
+# the check fail.
 
 source [file dirname [info script]]/../handoff/libraries.tcl
 set corner $::env(SYNC_CORNER)
-set limit $::env(SYNC_LIMIT_PS)
 
 proc verdict {ok text} {
   puts "capture_sync_clock: $::corner [expr {$ok ? {PASS} : {FAIL}}] $text"
@@ -37,20 +40,51 @@ read_sdc $::env(SYNC_SDC)
 read_spef $::env(SYNC_SPEF)
 set_propagated_clock [all_clocks]
 
-# Mean register arrival and the first stage's clock, both rising, late
-set mean [mean_clock_arrival core_clk]
+# The bound and the allowance
+if {![info exists ::scan_en_bound] || ![string is double -strict $::scan_en_bound]} {
+  verdict 0 "the SDC sets no scan_en_bound"
+}
+set period [get_property [get_clocks core_clk] period]
+set allowance [expr {3 * $period - 30 - $::scan_en_bound}]
+if {[info exists ::env(SYNC_ALLOWANCE_PS)]} {
+  set allowance $::env(SYNC_ALLOWANCE_PS)
+}
+
+# The first stage's late clock
 set pins [get_pins -quiet u_spine_clocks.u_core_controller.u_scan_en_sync.first_stage/CLK]
 if {[llength $pins] != 1} {
   verdict 0 "the core controller's first stage clock pin was found [llength $pins] times, not once"
 }
-set arrival [get_property [lindex $pins 0] arrival_max_rise]
-if {![string is double -strict $mean] || $mean <= 0} {
-  verdict 0 "no mean core_clk register arrival ($mean)"
+set first [get_property [lindex $pins 0] arrival_max_rise]
+if {![string is double -strict $first]} {
+  verdict 0 "no clock arrival at the first stage ($first)"
 }
-if {![string is double -strict $arrival]} {
-  verdict 0 "no clock arrival at the first stage ($arrival)"
+
+# The endpoints' early clocks
+set registers [all_registers -clock core_clk -clock_pins]
+set tiles [get_pins -quiet u_tile*/core_clk]
+set muxes [get_pins -quiet -hierarchical *u_core_mux?u_cell/A1]
+foreach {kind list expected} [list registers $registers 100 tiles $tiles 8 muxes $muxes 4] {
+  if {[llength $list] < $expected} {
+    verdict 0 "only [llength $list] $kind found, fewer than $expected"
+  }
 }
-set offset [expr {$arrival - $mean}]
-set text [format "first stage clock %.1f ps, mean register arrival %.1f ps, offset %.1f ps, limit %s ps" \
-  $arrival $mean $offset $limit]
-verdict [expr {$offset < $limit}] $text
+set earliest ""
+set earliest_pin ""
+set counted 0
+foreach pin [concat $registers $tiles $muxes] {
+  set arrival [get_property $pin arrival_min_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+  incr counted
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+if {$earliest eq ""} {
+  verdict 0 "no endpoint clock arrival measured"
+}
+set offset [expr {$first - $earliest}]
+set text [format "first stage clock %.1f ps (late), earliest endpoint clock %.1f ps (early, %s, of %d), offset %.1f ps, allowance %.1f ps for a bound of %s ps" \
+  $first $earliest $earliest_pin $counted $offset $allowance $::scan_en_bound]
+verdict [expr {$offset < $allowance}] $text
