@@ -40,7 +40,7 @@ def group_of(level, port):
             return f"lane {side}, group {index // widths[base]}"
         if base.startswith("ring_"):
             return "ring inputs" if base.startswith("ring_in") else "ring outputs"
-        if base.startswith("scan_"):
+        if base in ("scan_in", "scan_out"):
             return "scan inputs" if base == "scan_in" else "scan outputs"
         return base
     for name, pattern in TILE_GROUPS:

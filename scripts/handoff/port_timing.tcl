@@ -94,10 +94,31 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 set_load 3 [all_outputs]
 
+# Check each clock mux select against its functional clock, as the views
+# were written, so that the netlist's scan_en paths end where the view's do.
+# A data check counts to the same clock edge, while the view's scan_en setup
+# arc counts to the next one, so the netlist side gives the checks one cycle.
+# Sign-off's capture constraints give both three (Capture entry).
+if {$side eq "netlist"} {
+  set selects {}
+  foreach mux [get_cells -hierarchical -quiet {*u_core_mux?u_cell *u_ring_mux?u_cell}] {
+    set name [get_full_name $mux]
+    set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
+    set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/B2] -setup 0
+    lappend selects [get_pins $name/A2] [get_pins $name/B2]
+  }
+  if {[llength $selects]} {
+    set_multicycle_path -setup 1 -through $selects
+  }
+}
+
 # Sort the data ports by clock
-# Resets, the test controls and the tile number carry no port budget of their
-# own, and the top's scan ports are timed on core_clk, as in func mode.
-set skip {core_clk ring_clk shift_clk scan_clk core_rst_n ring_rst_n test_mode scan_en tile_id}
+# Resets, test_mode and the tile number carry no port budget of their own:
+# sign-off holds test_mode constant in every mode, so the top reads no arc of
+# it. scan_en is timed on core_clk, since the top times its fall into capture
+# through the tile's scan_en arcs. The top's scan ports are timed on core_clk,
+# as in func mode.
+set skip {core_clk ring_clk shift_clk scan_clk core_rst_n ring_rst_n test_mode tile_id}
 set inputs {}
 set outputs {}
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -107,7 +128,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set clock core_clk
   if {[string match ring_* $base]} {
     set clock ring_clk
-  } elseif {$level eq "perm_tile" && [string match scan_* $base]} {
+  } elseif {$level eq "perm_tile" && $base in {scan_in scan_out}} {
     set clock shift_clk
   }
   if {[get_property $port direction] eq "input"} {
