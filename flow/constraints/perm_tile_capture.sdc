@@ -69,9 +69,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # clock gate test enable and clock mux select. The spine's clock controllers
 # see the fall at their synchronizers' first stage at edge 1 and pass the
 # launch pulse at edge 4, so the fall gets three cycles of each clock from
-# the edge that it follows. Its port budget of 1800 ps leaves the top 1700 ps
-# after its own 100 ps for the repeater chain that carries scan_en across the
-# die. The top times the whole path through this tile's views.
+# that edge. The port budget of 1800 ps counts from the tile's mean register
+# arrival of that edge, and covers the core controller's first stage taking
+# its clock after the tile's clock pin, and the top's repeater tree, which
+# carries scan_en across the die. The top times the whole path through this
+# tile's views, from its own port.
 set_input_delay {*}$core -max 1800 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # The controllers wait three cycles after the first stage samples the fall

@@ -98,7 +98,7 @@ set_load 3 [all_outputs]
 # were written, so that the netlist's scan_en paths end where the view's do.
 # A data check counts to the same clock edge, while the view's scan_en setup
 # arc counts to the next one, so the netlist side gives the checks one cycle.
-# Sign-off's capture constraints give both three (Capture entry).
+# Sign-off's capture constraints bound both alike (Capture entry).
 if {$side eq "netlist"} {
   set selects {}
   foreach mux [get_cells -hierarchical -quiet {*u_core_mux?u_cell *u_ring_mux?u_cell}] {

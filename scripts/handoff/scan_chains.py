@@ -356,8 +356,9 @@ def procedure(level, clocks, longest):
         "   resets as the integration notes give them, because the scan data leaves the logic",
         "   in an arbitrary state.",
         "",
-        "Change test_mode and scan_en only while scan_clk is stopped. Their paths are constrained",
-        "to four cycles of the capturing clock.",
+        "Change test_mode and scan_en only while scan_clk is stopped. Their rise has the 4 ring_clk",
+        "cycles of step 2 to settle before the first shift pulse. The fall of scan_en in step 4",
+        "has three cycles of each clock from the edge at which its controller takes it.",
         "",
     ]
 

@@ -106,6 +106,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets at both levels |
 | `make early` | `signoff run --early` at both levels |
 | `make own-checks` | idle power, shift-mode IR, SLVT share, clock-path slew, floorplan, four-state, capture-pulse and W = 8 mutant checks |
+| `make capture-sync-clock` | at each corner of the top's sign-off extraction, how late the core controller's scan_en synchronizer takes its clock after the earliest clock of any endpoint of scan_en, against the allowance that the top's capture bound leaves |
 | `make ir-hold-reports` | shift- and func-mode IR drop at SS and FF, and the hold reports of both modes, in build/handoff/reports |
 | `make shift-ports` | the structural proof of the tile views' shift-mode false paths |
 | `make flat-timing` | both netlists flat with their SPEF, every mode and corner |
@@ -114,7 +115,7 @@ Other targets:
 | `make scan-shift-final` | a random pattern through every chain of both final netlists |
 | `make signoff` | both flows, `signoff run` at both levels, every own check, flat timing and the IR and hold reports; the tile's sign-off runs beside the top's flow, and the top's sign-off, then flat timing and the IR and hold reports, beside the own checks, each stream logging to build/signoff_logs |
 | `make handoff` | for each level, GDS, LEF, Liberty at SS, TT and FF (a late view for max and an early view for min), netlist, SPEF at each corner, the SDC of each mode and the scan chain description in build/handoff, each read back in OpenROAD and OpenSTA, and the Liberty compared with the netlist at the ports |
-| `make capture-entry-proof` | SBY proof that the clock controllers pass no pulse until three edges after taking the fall of scan_en, the reason for the capture SDCs' multicycle, also run on a bad input |
+| `make capture-entry-proof` | SBY proof that the clock controllers pass no pulse until three edges after taking the fall of scan_en, the reason for the capture SDCs' bounds, also run on a bad input |
 | `make formal-mutants` | SBY proofs that the sign-off mutant survivors equal the original RTL, each also run on a bad input |
 
 Thread counts are pinned in flow/tile.mk and flow/top.mk (tile 8 to the
