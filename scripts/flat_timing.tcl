@@ -268,6 +268,28 @@ foreach line [split $unchecked "\n"] {
     lappend inside $name
   }
 }
+# check_setup counts a pin as unconstrained when no clocked path reaches it,
+# even where a set_max_delay from an asynchronous input (scan_en in capture
+# mode) bounds it. A pin with a finite setup slack is timed, so it is kept
+# out of the count.
+set bounded 0
+set untimed {}
+foreach name $inside {
+  set pin [get_pins -quiet $name]
+  set slack ""
+  if {[llength $pin] == 1} {
+    set slack [get_property $pin slack_max]
+  }
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    incr bounded
+  } else {
+    lappend untimed $name
+  }
+}
+if {$bounded} {
+  step "check_setup: $bounded tile pins are timed only by a path delay from an asynchronous input"
+}
+set inside $untimed
 if {[llength $inside]} {
   foreach name [lrange $inside 0 19] {
     puts "  $name"

@@ -52,18 +52,33 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # left free, and its fall is bounded into every scan enable, clock gate test
 # enable and clock mux select, in the tiles through their views. The core
 # controller's first stage takes the fall at some edge 1 and passes the
-# launch pulse at edge 4 (make capture-entry-proof). The fall reaches the
-# port no later than edge 1 at that first stage, so each endpoint has three
-# cycles, less 30 ps of uncertainty, from that edge to its own launch edge.
-# A bound of 2,400 ps from the port, clock latency aside, leaves 570 ps for
-# the first stage's clock to arrive after any endpoint's clock (make
-# capture-sync-clock measures it at every corner), and the path from the port
+# launch pulse at edge 4 (make capture-entry-proof), and the fall reaches
+# the port no later than edge 1 at that first stage. Each core_clk endpoint
+# then has three cycles, less 30 ps of uncertainty, from the first stage's
+# clock of edge 1 to its own clock of edge 4. The bound counts the endpoint's
+# clock latency, so 2,200 ps from the port holds that while the first stage
+# takes its clock less than 770 ps after the core_clk port (make
+# capture-sync-clock measures it at every corner). The path from the port
 # to the first stage only makes the fall later.
-set scan_en_bound 2400
-set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core_clk]
+set scan_en_bound 2200
+set_max_delay $scan_en_bound -from [get_ports scan_en] -to [get_clocks core_clk]
+# A core_clk mux must switch before the launch pulse reaches its functional
+# input, which no library check covers, so each select ends the path itself
+# under the same bound, with no clock latency to count.
+set core_selects {}
+foreach mux [get_cells -hierarchical *u_core_mux?u_cell] {
+  lappend core_selects [get_pins [get_full_name $mux]/A2] [get_pins [get_full_name $mux]/B2]
+}
+set_max_delay $scan_en_bound -from [get_ports scan_en] -to $core_selects
 # The ring controller waits three ring_clk periods, 30 ns, so one period
-# bounds the fall into the ring's flops with 20 ns to spare.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# bounds the fall into the ring's flops and its mux select with 20 ns to
+# spare.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+set ring_selects {}
+foreach mux [get_cells -hierarchical *u_ring_mux?u_cell] {
+  lappend ring_selects [get_pins [get_full_name $mux]/A2] [get_pins [get_full_name $mux]/B2]
+}
+set_max_delay 10000 -from [get_ports scan_en] -to $ring_selects
 # Hold has no meaning for an asynchronous input: the clocks are stopped
 # before the fall, and scan_en rises 8 ring_clk cycles after it, when the
 # capture pulses are over (checked by the testbench at every change).
@@ -71,21 +86,6 @@ set_false_path -hold -from [get_ports scan_en]
 # Report these paths as a group of their own, so that each corner's slack
 # reads directly.
 group_path -name capture_entry -from [get_ports scan_en]
-# A core_clk mux must switch before the launch pulse reaches its functional
-# input, which no library check covers, so each select is checked against
-# the clock at that input, under the core_clk bound.
-foreach mux [get_cells -hierarchical *u_core_mux?u_cell] {
-  set name [get_full_name $mux]
-  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/A2] -setup 0
-  set_data_check -rise_from [get_pins $name/A1] -to [get_pins $name/B2] -setup 0
-}
-# The ring_clk mux's select ends the path itself and takes the same bound as
-# the ring's flops, since its clock input is ring_clk.
-set ring_selects {}
-foreach mux [get_cells -hierarchical *u_ring_mux?u_cell] {
-  lappend ring_selects [get_pins [get_full_name $mux]/A2] [get_pins [get_full_name $mux]/B2]
-}
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $ring_selects
 
 # Configuration ring
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_data[*] ring_in_frame}]

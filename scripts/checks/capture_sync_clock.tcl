@@ -1,16 +1,14 @@
-# Clock of the core controller's scan_en synchronizer, against the endpoints
+# Clock of the core controller's scan_en synchronizer, against the bound
 #
 # The top's capture constraints (Capture entry) bound the fall of scan_en
-# from the port to every core_clk endpoint by scan_en_bound, clock latency
-# aside. The controller's first stage takes the fall at edge 1 and the
-# launch pulse follows at edge 4, so that bound is no looser than the wait
-# only while the first stage's late clock arrives no more than three periods
-# less 30 ps of uncertainty less the bound after the early clock of every
-# endpoint: each core_clk register's clock pin, each tile's core_clk pin
-# (the views' scan_en arcs count from it) and each core_clk mux's clock input.
-# This session measures that offset on the top's netlist, the tile's timing
-# view and one corner's parasitics, and fails if it reaches the allowance, or
-# if it cannot measure.
+# from the port to every core_clk endpoint by scan_en_bound plus the
+# endpoint's clock latency. The controller's first stage takes the fall at
+# edge 1 and the launch pulse follows at edge 4, so that bound is no looser
+# than the wait only while the first stage's late clock arrives less than
+# three periods, less 30 ps of uncertainty and the bound, after the core_clk
+# port. This session measures that arrival on the top's netlist, the tile's
+# timing view and one corner's parasitics, and fails if it reaches the
+# allowance, or if it cannot measure.
 #
 # Environment: SYNC_CORNER (slow, typical or fast), SYNC_NETLIST, SYNC_SPEF,
 # SYNC_TILE_LIB, SYNC_SDC; SYNC_ALLOWANCE_PS replaces the allowance, to see
@@ -60,31 +58,6 @@ if {![string is double -strict $first]} {
   verdict 0 "no clock arrival at the first stage ($first)"
 }
 
-# The endpoints' early clocks
-set registers [all_registers -clock core_clk -clock_pins]
-set tiles [get_pins -quiet u_tile*/core_clk]
-set muxes [get_pins -quiet -hierarchical *u_core_mux?u_cell/A1]
-foreach {kind list expected} [list registers $registers 100 tiles $tiles 8 muxes $muxes 4] {
-  if {[llength $list] < $expected} {
-    verdict 0 "only [llength $list] $kind found, fewer than $expected"
-  }
-}
-set earliest ""
-set earliest_pin ""
-set counted 0
-foreach pin [concat $registers $tiles $muxes] {
-  set arrival [get_property $pin arrival_min_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
-  incr counted
-  if {$earliest eq "" || $arrival < $earliest} {
-    set earliest $arrival
-    set earliest_pin [get_full_name $pin]
-  }
-}
-if {$earliest eq ""} {
-  verdict 0 "no endpoint clock arrival measured"
-}
-set offset [expr {$first - $earliest}]
-set text [format "first stage clock %.1f ps (late), earliest endpoint clock %.1f ps (early, %s, of %d), offset %.1f ps, allowance %.1f ps for a bound of %s ps" \
-  $first $earliest $earliest_pin $counted $offset $allowance $::scan_en_bound]
-verdict [expr {$offset < $allowance}] $text
+set text [format "first stage clock %.1f ps after the core_clk port (late), allowance %.1f ps for a bound of %s ps" \
+  $first $allowance $::scan_en_bound]
+verdict [expr {$first < $allowance}] $text
