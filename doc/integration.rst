@@ -173,9 +173,11 @@ Test modes
 
 The block generates its own capture pulses and shift clocks, so the tester
 supplies only steady clocks and the levels of test_mode and scan_en. Change
-test_mode and scan_en only while scan_clk is stopped, because the top's
-implementation constraints give their paths four cycles of the capturing
-clock:
+test_mode and scan_en only while scan_clk is stopped. Their rise has the
+four ring_clk cycles of step 2 to settle before the first shift pulse, which
+the top's implementation constraints time as four shift clock cycles, and
+the fall of scan_en into capture is bounded as the paragraph after these
+steps says:
 
 1. Hold scan_clk low and raise test_mode. Both clocks at the flops stop
    within one cycle after test_mode rises and stay stopped until scan_en
