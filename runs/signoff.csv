@@ -32,21 +32,21 @@ perm_top,bench_part_interval,1
 perm_top,bench_part_latency,5
 perm_top,bench_peak_end_ns,2786.6
 perm_top,bench_peak_start_ns,1586.6
-perm_top,bench_shift_end_ns,2997.8
-perm_top,bench_shift_start_ns,437.8
+perm_top,bench_shift_end_ns,23477.8
+perm_top,bench_shift_start_ns,20917.8
 perm_top,bench_slice_width,2
 perm_top,cell_area_um2,4350.66
 perm_top,core_area_um2,68745.3
 perm_top,die_area_um2,69548.8
-perm_top,excepted_endpoints,68
-perm_top,exceptions,30
+perm_top,excepted_endpoints,7074
+perm_top,exceptions,34
 perm_top,full_interval_x_width,16
 perm_top,full_latency_less_beats,9
 perm_top,hold_slack_ns,0.001969
-perm_top,max_delays_ns,1
+perm_top,max_delays_ns,13.2
 perm_top,period_ns,1
 perm_top,power_mw,97.327
 perm_top,setup_slack_ns,0.005412
 perm_top,synth_cells,20418
-perm_top,timed_endpoints,33855
+perm_top,timed_endpoints,37354
 perm_top,wire_length_um,373263
