@@ -202,18 +202,26 @@ Shift group ``g`` holds tiles ``g`` and ``g + 4`` and spine chain ``16 + g``.
 
 The fall of scan_en in step 4 must reach every scan enable, clock gate test
 enable and clock mux select before the launch pulse, which the controllers
-pass three cycles after their first flop takes the fall. The block's capture
-constraints time this path from the scan_en pin at both levels, with three
-core_clk cycles (one ring_clk period for the ring's flops and mux), and the
-tiles' views carry their part of it. The bound counts from the controllers'
-own sampling, so it does not depend on when the fall arrives or on the wire
-to the pin, as long as scan_en falls once and cleanly. In the tile's
-sign-off (1f776b5, with a budget of 1,800 ps at the tile's pin) the path
-meets setup with +263.9 ps at SS and +623.5 ps at FF, and hold with +80.7
-and +29.6 ps. The top's sign-off has not yet been run with these
-constraints. At the top's clock tree stage, with estimated wires, the worst
-path runs through a 1.4 ns repeater chain into u_tile3 and meets setup with
-+467 ps at SS.
+pass three cycles after their first flop takes the fall. scan_en has no
+timing relation to core_clk or ring_clk, so the block's capture constraints
+treat it as an asynchronous input. At the top, its path from the scan_en pin
+to each core_clk endpoint is bounded to 2,200 ps plus the endpoint's clock
+latency, to each core_clk mux select to 2,200 ps, and to the ring's flops
+and mux to 10 ns. That bound holds the controllers' wait while the core
+controller's first flop takes its clock less than 770 ps after the core_clk
+pin, which ``make capture-sync-clock`` measures: 698.6 ps at SS, 512.1 ps at
+TT and 405.5 ps at FF on the final layout. The tiles' part is timed through
+their views. The bound counts from the controllers' own sampling, so it does
+not depend on when the fall arrives or on your wire to the pin, as long as
+scan_en falls once and cleanly. In the top's sign-off (2e404e8) the path
+meets its bound with +194.2 ps at SS, +545.8 ps at TT and +752.1 ps at FF,
+the worst through a 1.7 ns repeater tree into u_tile3. The tile's own
+sign-off gives its pin a budget of 1,800 ps from the tile's mean clock
+arrival, with three core_clk cycles, and meets it with +263.9 ps at SS and
++623.5 ps at FF (hold +80.7 and +29.6 ps); the routed top brings the fall to
+u_tile3's pin 1,716 ps after that tile's mean arrival at SS. Hold is not
+checked for scan_en at the top, since the clocks are stopped whenever it
+changes.
 
 Outside shift mode the scan ports carry no data, because scan_en is low and
 no flop takes its scan input. The block's func and capture constraints still

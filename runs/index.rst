@@ -437,6 +437,17 @@ violations. A record of each run that decided something is beside this table.
      - 0 (routing passes)
      - 3,141
      - capture_entry_1.rst, perm_tile_signoff_5.txt, perm_tile_release_3.txt
+   * - top 15
+     - b6153d3 (flow), 2e404e8 (sign-off)
+     - 2
+     - the top rebuilt by make from an empty build folder on tile 8's views; capture mode bounds the fall of scan_en as an asynchronous input (capture_entry +194.2 ps at SS, +752.1 ps at FF); sign-off with --record SIGNOFF PASS, 29 passed (the clocked form of 1f776b5 failed clocks, port registers 67.5 ps from the mean at SS); tile 8 signed off again at bc7f899, SIGNOFF PASS, 27 passed, --release 28
+     - +5.4 (sign-off, SS)
+     - 0
+     - +2.0 (sign-off, FF)
+     - 0
+     - 0 (routing passes)
+     - 4,351
+     - capture_entry_2.rst, perm_top_signoff_11.txt, perm_top_capture_entry_2.txt, perm_tile_signoff_6.txt
 
 Tile run 3 was stopped after 64 minutes of detailed routing, in the first
 optimization iteration, to end the session; the router's violation count was

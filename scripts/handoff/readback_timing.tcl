@@ -62,7 +62,12 @@ if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unanno
 
 # Read the constraints
 set sdc $views/$level/${level}_$mode.sdc
-if {![checked "constraints ${level}_$mode.sdc" [list read_sdc $sdc]]} {
+# The capture constraints end the fall of scan_en at the clock mux selects,
+# which are no timing check's pins. OpenSTA warns, and times each select as
+# an internal path endpoint.
+set expected [list {^Warning 1551: .*'[^' ]*u_(core|ring)_mux\.u_cell/[AB]2' is not a valid endpoint\.$} \
+  "a clock mux select that the capture bound ends at, timed as an internal path endpoint"]
+if {![checked "constraints ${level}_$mode.sdc" [list read_sdc $sdc] $expected]} {
   finish
 }
 note "clocks: [lsort [lmap clock [all_clocks] { get_name $clock }]]"
