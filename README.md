@@ -15,16 +15,14 @@ clock generator.
 Release 1.0 was signed off at bc39ddc: one `make signoff` from a clean
 checkout (runs/make_signoff_1.rst) gave SIGNOFF PASS at both levels, the tile
 with 28 checks passed and the top with 30, and every own script passed.
-Since then the capture-mode constraints of both levels time the fall of
-scan_en into every scan enable, clock gate and clock mux (1f776b5,
-runs/capture_entry_1.rst), and test=shift fills every chain with random data
-before its measured window (f8c1fde). **The tile is signed off again** on
-these files: SIGNOFF PASS, 27 passed, and 28 with --release, on a tile that make rebuilt from an
-empty build folder with unchanged flow files (cell area, wire length and
-power equal to tile run 6's). **The top is not yet signed off again**: its
-sign-off, flat timing, the shift-mode IR and hold reports and the hand-off
-have not been run with the new constraints and workload, so the top's rows
-below are those of release 1.0.
+Since then the capture-mode constraints bound the fall of scan_en into every
+scan enable, clock gate and clock mux (the tile with a budget from its clock,
+the top as an asynchronous input, runs/capture_entry_1.rst and
+runs/capture_entry_2.rst), and test=shift fills every chain with random data
+before its measured window (f8c1fde). **Both levels are signed off again** on
+these files, on a tile and a top that make rebuilt from an empty build
+folder: the tile at bc7f899 with SIGNOFF PASS, 27 passed (28 with
+--release), the top at 2e404e8 with SIGNOFF PASS, 29 passed (30 with --release).
 
 ## Targets and results
 
@@ -32,8 +30,9 @@ Figures at SLICE_WIDTH = 2. Each names the commit of the run that gave it.
 Sign-off figures are the sign-off command's own. The clean `make signoff` at
 bc39ddc (runs/make_signoff_1.rst) gave every figure of release 1.0 below
 again, unchanged, on databases bit-identical to tile run 6's and top run
-13's. Rows that name 1f776b5 come from the tile's sign-off on the current
-files.
+13's. The tile and top rebuilt since (tile run 8, top run 15) give the same
+sign-off figures; rows that name bc7f899, 2e404e8 or later come from their
+sign-off and checks on the current files.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,9 +42,11 @@ files.
 | Tile routing, LVS, DRC | clean | routing, LVS and DRC pass (DRC drawn on 36 of 72 windows) | dd29fa0 |
 | Static IR drop, tile | at most 0.6% (its share of 3% at 1.25 x peak) | VDD 0.42%, VSS 0.46% | dd29fa0 |
 | Tile power, test=peak, TT | recorded | 11.00 mW | dd29fa0, runs/signoff.csv |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record; with --release, SIGNOFF PASS, 28 passed, the record check among them (release 1.0 at bc39ddc: 28 and 28) | 1f776b5, runs/perm_tile_signoff_5.txt, runs/perm_tile_release_3.txt |
-| Capture entry (fall of scan_en), tile, sign-off | 0 ps | setup +263.9 ps at SS, +623.5 ps at FF; hold +80.7 ps at SS, +29.6 ps at FF | 1f776b5, runs/capture_entry_1.rst |
-| Capture entry, top, sign-off | 0 ps | sign-off not yet run; on the rebuilt top's final database with the flow's SPEF at SS, setup +188.8 ps (into u_tile3), hold +1,009.6 ps | SDC of 1f776b5; top flow files of b6153d3 on the views of 1f776b5; runs/capture_entry_1.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, with --record; with --release, SIGNOFF PASS, 28 passed, the record check among them (release 1.0 at bc39ddc: 28 and 28) | bc7f899, runs/perm_tile_signoff_6.txt, runs/perm_tile_release_4.txt |
+| Capture entry (fall of scan_en), tile, sign-off | 0 ps | setup +263.9 ps at SS, +498.9 ps at TT, +623.5 ps at FF; hold +80.7 ps at SS, +29.6 ps at FF | bc7f899, runs/capture_entry_1.rst |
+| Capture entry, top, sign-off | 0 ps | setup +194.2 ps at SS, +545.8 ps at TT, +752.1 ps at FF (u_tile3/scan_en, through a 1.7 ns repeater tree); no hold check, since scan_en changes only with the clocks stopped | 2e404e8, runs/capture_entry_2.rst, runs/perm_top_capture_entry_2.txt |
+| Core controller's synchronizer clock, top (the top's capture bound rests on it) | under 770 ps after the core_clk pin | 698.6 ps at SS, 512.1 ps at TT, 405.5 ps at FF (make capture-sync-clock) | e2dc2e2 on the top's sign-off extraction |
+| Capture entry, flat across levels | 0 ps | +125.4 ps at SS, +511.6 ps at TT, +743.5 ps at FF (u_tile3's core clock mux select, held to the bound with no clock credit) | e2dc2e2, make flat-timing |
 | Setup, top, sign-off, SS | 0 ps | +5.4 ps (op_index[833] into u_tile7); beat paths from the merge router +8.8 ps | b6153d3, runs/perm_top_route_9.rst |
 | Hold, top, sign-off, every mode | 0 ps | +2.0 ps at FF (inside the spine's router), +7.7 ps at TT, +9.1 ps at SS; shift +26.7 ps at FF | b6153d3 |
 | Slew, top | 0.32 ns | pass, worst 0.294 ns at SS (_33000_/C1) | b6153d3 |
@@ -57,7 +58,7 @@ files.
 | Top DRC | clean | pass (148 of 740 windows drawn) | b6153d3 |
 | Top power, test=peak, TT | recorded | 97.33 mW for the block | b6153d3, runs/signoff.csv |
 | Top detailed route and GDS | 0 violations | 0 after 7 iterations in each of the three routes (the first 30 min at 14 threads; the clock and hold stage and the closing stage each route every net again); GDS written | b6153d3, runs/perm_top_route_9.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, the record check among them; with --release, SIGNOFF PASS, 30 passed (top run 13: 29 with --record, and 30 with --release) | bc39ddc, runs/make_signoff_1_top_signoff.txt |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with --record; with --release, SIGNOFF PASS, 30 passed, the record check among them (release 1.0 at bc39ddc: 30 and 30) | 2e404e8, runs/perm_top_signoff_11.txt, runs/perm_top_release_3.txt |
 | Partitioned latency | at most 5 cycles | 5 | bench, 1f51c41 |
 | Full-width latency | at most 10 + B = 18 cycles | 17 | bench, 1f51c41 |
 | Partitioned interval per group | 1 cycle | 1 | bench, 1f51c41 |
@@ -74,10 +75,10 @@ files.
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | b6153d3 |
 | Idle power | at most 15% of peak | 3.06 mW, 3.1% of the 97.33 mW peak | b6153d3, make own-idle-power |
 | Shift-mode IR drop | within the shares | not yet measured with every chain full of random data; the earlier window, random data in only 256 flops of each chain, gave tile 0.047%, top 0.382% at 24.8 mW, together 0.429% | b6153d3 (earlier window), make own-shift-ir |
-| Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway: -5.9 ps at FF); run 12: func hold -1.0 ps | f1fcbba on b6153d3's databases, make flat-timing |
+| Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (func, SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway at release 1.0: -5.9 ps at FF); run 12: func hold -1.0 ps | e2dc2e2 on the sign-off extraction of both levels, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
-| Hand-off port comparison | within 1% of the clock period | passes at both levels and every corner: tile worst 2.3 ps, top worst 5.3 ps at SS, 5.8 at TT, 6.2 at FF (hand-off 3: 3 top outputs over at SS, the flow's output load kept in the view) | 7104d67 on the clean run's databases, runs/make_signoff_1.rst; runs/handoff_4.rst |
+| Hand-off port comparison | within 1% of the clock period | passes at both levels and every corner, scan_en now among the ports: tile worst 2.3 ps, top worst 8.5 ps at SS, 7.5 at TT, 6.8 at FF, each at scan_en (hand-off 4, without scan_en: top 5.3 ps at SS) | 0c52f2c on the rebuilt databases, make handoff; runs/capture_entry_2.rst |
 
 ## Using this repository
 
