@@ -435,10 +435,11 @@ specification, section Power grid.
    * - Static drop, tile, func
      - VDD 0.42%, VSS 0.46%
      - at most 0.6%
-   * - Static drop in shift mode, test=shift
-     - not yet measured with every chain full of random data; the figures
-       of the earlier test=shift, which shifted random data into only 256
-       flops of each chain, were top 0.382% at 24.8 mW and tile 0.047%
+   * - Static drop in shift mode, test=shift, every chain full of random
+       data (rebuilt tile and top; TT from make own-shift-ir, SS and FF
+       from make ir-hold-reports at e2dc2e2)
+     - block 20.99 mW at TT: top 0.357%, tile 0.042%; at SS top 0.377%
+       (20.26 mW), tile 0.049%; at FF top 0.408% (27.38 mW), tile 0.045%
      - within the same shares
 
 Timing views
@@ -468,7 +469,11 @@ clock period (10 ps at core_clk). On run 13 (hand-off 4, e72f242) the
 top's lane and ring outputs agree within 0.5 ps at every corner, and its
 inputs within 1.6 ps, except the scan ports: scan_in[5] within 5.3 ps, and
 scan_out[15], whose 20.6 fF net the view lumps at its driver, reads up to
-6.2 ps earlier in the view (kind for setup, strict for hold). The views
+6.2 ps earlier in the view (kind for setup, strict for hold). scan_en is
+compared too, on core_clk, since the top times the fall into capture
+through the tiles' scan_en arcs; on the rebuilt top (hand-off at 0c52f2c)
+it agrees within 8.5 ps at SS, 7.5 ps at TT and 6.8 ps at FF, the view
+reading slightly late, and the tile's within 1.8 ps. The views
 are written without an output load: give each output the load of your own
 net. Written with the flow's 3 fF, as up to hand-off 3, every output's
 tables held that load and read 8 to 11 ps late at SS under your own.
@@ -500,8 +505,9 @@ repeated here.
 - One set of RC rules serves both the slow and the fast corner, so the
   wire capacitance is the same at SS and FF.
 - Sign-off times the top with the tiles' Liberty views, not flat. The
-  project's flat timing across both levels passes on run 13 in every mode
-  and corner (setup +8.5 ps, hold +2.0 ps). In shift mode it leaves out, as
+  project's flat timing across both levels passes on run 13, and on the
+  rebuilt tile and top (e2dc2e2), in every mode and corner (setup +8.5 ps,
+  hold +2.0 ps). In shift mode it leaves out, as
   the views do, the paths into and out of the tiles' functional pins, which
   make shift-ports proves false while scan_en is high; 2,331 top endpoints
   then have no constrained path in shift.
@@ -518,9 +524,15 @@ repeated here.
   check covers. The chain-tail entry (the spine's held_data registers to
   scan_out) is listed with a reason and not verified, as is the tile's
   (ring_write_data[2]_reg).
-- The hand-off views of run 13 were read back without error, and their
-  port comparison passes at both levels and every corner (see Timing
-  views). The tile's views are written with the tile flow's 3 fF on each
+- The hand-off views of run 13, and those of the rebuilt top and tile
+  (0c52f2c), were read back without error, and their port comparison
+  passes at both levels and every corner (see Timing views). In capture
+  mode the read-back counts 10 warnings at the top (OpenSTA 1551, one for
+  each clock mux select that the capture bound ends at, which it times as
+  an internal path endpoint) as expected. Its check_setup there reports 3
+  input ports without an input delay and 3,513 unconstrained endpoints:
+  check_setup counts only clocked paths, and scan_en and the resets are
+  bounded by set_max_delay from their pins alone. The tile's views are written with the tile flow's 3 fF on each
   output; on beat_out_data[29], measured alone, their table gives the
   netlist's delay at 0 and 3 fF within 0.2 ps, and the tile's comparison
   agrees within 0.4 ps on every output. The release

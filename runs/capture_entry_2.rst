@@ -121,3 +121,53 @@ GDS, and the block power counted no tile::
 
 Every other check passed, clocks among them (30 of 30). The run was
 repeated once the tile's run had ended.
+
+``signoff run signoff/perm_top.toml -j 12 --record`` on the files of
+2e404e8: SIGNOFF PASS, 29 passed (perm_top_signoff_11.txt), clocks 30 of 30,
+setup +5.4 ps at SS and hold +2.0 ps at FF as in top run 13, power
+97.327 mW. With ``--release`` on the same results (-j 8, its own output
+folder): SIGNOFF PASS, 30 passed, the record check among them
+(perm_top_release_3.txt).
+
+.. list-table:: capture_entry in the top's sign-off, worst path (perm_top_capture_entry_2.txt)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Next endpoints
+   * - SS
+     - +194.2 ps (u_tile3/scan_en)
+     - u_tile7 +222.2 ps; spine SE pins from +584.9 ps
+   * - TT
+     - +545.8 ps
+     - u_tile7 +576.3 ps; spine SE pins from +807.6 ps
+   * - FF
+     - +752.1 ps
+     - u_tile7 +782.9 ps; spine SE pins from +945.2 ps
+
+The rebuilt top's layout picture (scripts/layout_picture.tcl on its
+6_final.odb) is byte-identical to top run 13's, runs/perm_top_routed.png.
+
+Checks on that run's extraction (e2dc2e2):
+
+- make capture-sync-clock: the core controller's first stage takes its
+  clock 698.6 ps after the core_clk port at SS, 512.1 ps at TT and 405.5 ps
+  at FF, under the 770 ps allowance at every corner.
+- make flat-timing: every mode and corner passes (setup +8.5 ps, hold
+  +2.0 ps). In capture, 29,040 tile pins are reached only by the path delay
+  from scan_en, and each has a finite slack; capture_entry reads +125.4 ps
+  at SS, +511.6 ps at TT and +743.5 ps at FF, at u_tile3's core clock mux
+  select, which the flat session ends the path at with no clock credit.
+  Without the core_clk bound in the SDC, the same session fails: 26,968
+  tile pins unclocked or unconstrained.
+- make handoff (0c52f2c): every view written and read back, and the port
+  comparison passes at both levels and every corner, scan_en among the
+  ports.
+
+Not run
+-------
+
+The implementation constraints still launch scan_en on the shift clocks
+only, so the flow did not see the capture bound; the layout met it as built.
+No hold check is made on scan_en at the top, by design: the testbench checks
+that the clocks are stopped at every change.

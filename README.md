@@ -74,7 +74,8 @@ sign-off and checks on the current files.
 | SLVT share | at most 28% of cells | tile 15.81%, top 9.90%, block 14.89% (make own-slvt) | b6153d3 |
 | Shift edge share | at most 30% of flops | 25.9% (make own-floorplan, 25 of 25 items) | b6153d3 |
 | Idle power | at most 15% of peak | 3.06 mW, 3.1% of the 97.33 mW peak | b6153d3, make own-idle-power |
-| Shift-mode IR drop | within the shares | not yet measured with every chain full of random data; the earlier window, random data in only 256 flops of each chain, gave tile 0.047%, top 0.382% at 24.8 mW, together 0.429% | b6153d3 (earlier window), make own-shift-ir |
+| Shift-mode IR drop, test=shift with every chain full of random data | within the shares (tile 0.6%, top 1.8%) | TT: tile 0.042% at 2.219 mW, top 0.357% at 20.99 mW for the block, together 0.399% (make own-shift-ir); SS: tile 0.049%, top 0.377% at 20.26 mW; FF: tile 0.045%, top 0.408% at 27.38 mW (make ir-hold-reports) | own-shift-ir at 1c81ff8, ir-hold-reports at e2dc2e2, on the rebuilt databases |
+| Hold in shift mode, sign-off | 0 ps | top +66.1 ps at SS, +26.7 ps at FF; tile +25.6 ps at SS, +3.1 ps at FF (make ir-hold-reports, from the sign-off runs) | 2e404e8, bc7f899 |
 | Flat timing across levels | 0 ps | met in every mode and corner: setup +8.5 ps (func, SS), hold +2.0 ps (FF); in shift without the tiles' functional-pin paths, which the views also leave out and make shift-ports proves false (timed anyway at release 1.0: -5.9 ps at FF); run 12: func hold -1.0 ps | e2dc2e2 on the sign-off extraction of both levels, make flat-timing |
 | Scan chains flushed, final netlists | every bit | tile 2 of 2 and top 20 of 20 chains intact | b6153d3, make scan-shift-final |
 | Four-state and capture pulses | no unknown; 2 core and 1 ring pulse | four-state pass; capture pulses pass on the RTL and the final tile and top netlists | b6153d3, make own-checks |
@@ -170,74 +171,65 @@ Closing note for this stop. Figures name the commit whose files made the run.
 
 Closed:
 
-- Interface guide and integration notes (c5e389e). A core reset that falls
-  less than 12 ring_clk cycles after a frame's last byte entered ring_in can
-  load that frame again after the reset, so a MODE frame can set its mode
-  again. Both documents say so and tell you to write MODE with the mode that
-  you want after a core reset. Eight gaps are filled: the bound for a MODE
-  frame kept through a core reset, a miss behind a miss, the rise of
-  op_ready after a miss, a hit behind a miss, rule 3 before the first
-  full-width launch, a miss behind a bank solve, a prefetch command that
-  waited, and the stopped clocks after test_mode rises.
-- The fall of scan_en into capture is timed (1f776b5,
-  runs/capture_entry_1.rst). The capture SDCs of both levels leave scan_en
-  free and give its paths to every SE pin, clock gate test enable and clock
-  mux select three cycles of the capturing clock, in the path group
-  capture_entry. make capture-entry-proof (b17965c) proves the controllers'
-  three-edge wait that the multicycle rests on, and fails on a controller
-  that starts one edge early. The tile's views carry the mux checks, so the
-  top times each tile's part through them. `signoff run --early` passes
-  constrained, exceptions and sdc at both levels. In the tile's sign-off the
-  path meets setup with +263.9 ps at SS and +623.5 ps at FF, and hold with
-  +80.7 and +29.6 ps.
+- The fall of scan_en into capture is timed at both levels and signed off.
+  The tile's capture SDC gives it a budget of 1,800 ps from the tile's mean
+  clock arrival and three core_clk cycles; the tile's sign-off at bc7f899
+  gives SIGNOFF PASS, 27 passed (28 with --release), capture_entry setup
+  +263.9 ps at SS, +498.9 at TT, +623.5 at FF, hold +80.7 and +29.6 ps. The
+  top's first sign-off with the same clocked form failed only clocks: every
+  scan flop that scan_en reaches became a port register, 81 of 3,433 more
+  than 50 ps from the mean at SS. The top's capture SDC now treats scan_en
+  as the asynchronous input that it is (the controllers synchronize it):
+  2,200 ps from the port plus the endpoint's clock latency to every core_clk
+  endpoint, the same to the core_clk mux selects, 10 ns to the ring's
+  (5c645de). The top's sign-off at 2e404e8 gives SIGNOFF PASS, 29 passed,
+  and 30 with --release; capture_entry setup +194.2 ps at SS, +545.8 at TT,
+  +752.1 at FF, into u_tile3 (runs/capture_entry_2.rst). make
+  capture-entry-proof proves the controllers' three-edge wait, and make
+  capture-sync-clock checks the one clock assumption of the top's bound (the
+  core controller's first stage clocked under 770 ps after the core_clk pin:
+  698.6 ps at SS, 512.1 at TT, 405.5 at FF), and fails at an allowance of
+  600 ps. Flat timing passes in every mode and corner (setup +8.5 ps, hold
+  +2.0 ps, capture_entry +125.4 ps at SS), and fails without the bound.
+- Hand-off (0c52f2c): scan_en is now in the port comparison at both levels,
+  with the views' mux checks on the netlist side given the cycle that the
+  views' arcs count; both levels pass at every corner (top worst 8.5 ps at
+  SS, at scan_en). The read-back takes the capture SDCs' mux select
+  endpoints as expected warnings, each counted, and fails on any other.
 - test=shift fills every chain with random data before its measured window
-  (f8c1fde): 2,048 shift cycles per group, more than the longest chain's
-  1,786 flops. The RTL bench passes at both levels (17 of 17). make
-  scan-shift-final now fails when the testbench's load is shorter than the
-  longest chain (8b93f66; seen to fail with 1,000).
-- The tile is signed off on the current files. make rebuilt it from an empty
-  build folder with unchanged flow files (cell area 3,140.97 um2, wire
-  146,966 um and power 10.9963 mW, as tile run 6). `signoff run
-  signoff/perm_tile.toml --record` at 1f776b5 gives SIGNOFF PASS with 27
-  passed: setup +7.7 ps, hold +3.1 ps (runs/perm_tile_signoff_5.txt). Its
-  figures are in runs/signoff.csv, and `--release` on the same results gives
-  SIGNOFF PASS with 28 passed, the record check among them
-  (runs/perm_tile_release_3.txt).
-- `bash .ci/run` on a clean clone of 5dd24c6 with an empty HOME: 13
-  passed, 0 failed, the capture entry proof and `signoff run --early` on
-  the new capture SDCs among them. Later commits change the README, run
-  records and two comments of the top's capture SDC only.
-- Release 1.0 at bc39ddc stands as recorded in runs/make_signoff_1.rst.
+  (f8c1fde: 2,048 shift cycles a group, longer than the longest chain's
+  1,786 flops). Shift-mode drop with that workload, make own-shift-ir on the
+  rebuilt databases at TT: tile 0.042% at 2.219 mW, top 0.357% at
+  20.99 mW for the block, together 0.399% (the earlier, shorter window
+  gave 0.429% at 24.8 mW).
+- make ir-hold-reports on the sign-off runs (e2dc2e2): shift-mode drop with
+  that workload at SS tile 0.049% and top 0.377% at 20.26 mW, at FF 0.045%
+  and 0.408% at 27.38 mW; func drop at 1.25 times peak as at release 1.0
+  (top 0.804% at SS, 0.828% at FF); shift hold +66.1 ps at SS and +26.7 ps
+  at FF at the top, +3.1 ps at FF in the tile.
+- Own checks on the rebuilt databases: 8 of 8, scan-shift-final (tile 2 of
+  2, top 20 of 20 chains), shift-ports at both levels and the capture entry
+  proof pass.
 
 Open:
 
-- The top is not signed off on the current files. Its sign-off with the new
-  capture constraints, flat timing, the own checks, the IR and hold reports
-  and the hand-off were not run. The build folder was lost between
-  sessions, and the top's flow, rebuilt by make from an empty folder on the
-  new tile views, finished only at the end of this stop. Its
-  runs/signoff.csv rows hold the earlier test=shift's window, so its first
-  sign-off needs `--record`.
-- Shift-mode power and IR drop with every chain full of random data are not
-  yet measured. The earlier window's figures (tile 0.047%, top 0.382% at
-  24.8 mW) are kept in the tables only as such.
 - The implementation constraints still launch scan_en on the shift clocks
-  only, so the flow does not see the capture entry bound. The top's scan_en
-  reaches u_tile3 through a long repeater chain: on the rebuilt top's final
-  database, with the flow's SPEF at SS, the bound holds with +188.8 ps
-  (runs/capture_entry_1.rst). Sign-off has not yet measured it at any corner.
-- The top's SDC counts on the core controller's first flop taking its clock
-  less than 100 ps after the mean register arrival (45.8 ps on that
-  database; the ring controller's 144.3 ps, where the ring's paths keep
-  several ns of their bound). No own check holds this.
-- The hand-off's port comparison skips scan_en and test_mode, so the views'
-  scan_en arcs are not compared with the netlist.
+  only, so the flow does not see the capture bound. The layout meets it as
+  built, with +194.2 ps at SS at the top.
+- The top's capture bound rests on the core controller's synchronizer
+  taking its clock under 770 ps after the core_clk pin; at SS it takes it at
+  698.6 ps, 71.4 ps inside. make capture-sync-clock checks it, but the flow
+  does not hold it.
+- The tile's capture budget (1,800 ps) is set by hand from the top; at SS
+  the routed top brings the fall to u_tile3's pin 1,716 ps after that
+  tile's mean arrival. Nothing checks the two against each other; the top's
+  sign-off times the whole path through the tile's views.
 - The tile's views are written from the tile's flow SDC with its 3 fF on
   each output (flow/tile/write_views.tcl). On one output measured, they do
   not hold it (beat_out_data[29], 465.5 ps at SS in the view and the
   netlist without load); the other outputs were not measured so.
 - The margins are thin: top setup +5.4 ps at SS, top hold +2.0 ps at FF,
-  tile hold +3.1 ps in shift at FF (release 1.0).
+  tile hold +3.1 ps in shift at FF.
 - In shift, flat timing leaves 2,331 top endpoints without a constrained
   path, those reached only through the tiles' functional pins, as the
   view-based timing does.
