@@ -201,7 +201,7 @@ Closed:
   1,786 flops). Shift-mode drop with that workload, make own-shift-ir on the
   rebuilt databases at TT: tile 0.042% at 2.219 mW, top 0.357% at
   20.99 mW for the block, together 0.399% (the earlier, shorter window
-  gave 0.429% at 24.8 mW).
+  gave 0.429% at 24.8 mW; why the full load draws less was not analysed).
 - make ir-hold-reports on the sign-off runs (e2dc2e2): shift-mode drop with
   that workload at SS tile 0.049% and top 0.377% at 20.26 mW, at FF 0.045%
   and 0.408% at 27.38 mW; func drop at 1.25 times peak as at release 1.0
