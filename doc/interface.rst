@@ -359,12 +359,12 @@ loaded.
 
 The latencies hold when the solver or router is free when the miss is seen.
 A partitioned miss also waits for the permutes ahead of it to leave the input
-array, because the bank must not change under them. A miss accepted one edge
-after the group's previous operand has a latency of 58, and one accepted two
-edges after it 57. From three edges on it is 56.
-A miss accepted while another miss of its group waits counts its latency from
-the edge at which that miss enters the input array, and takes 58 cycles from
-there.
+array, because the bank must not change under them. A miss gives its result
+56 cycles after its acceptance, or 58 cycles after the edge at which the
+group's previous operand enters the input array, whichever is later. An
+operand that did not wait enters the input array one edge after its
+acceptance, so a miss accepted one edge after such an operand has a latency of
+58, and one accepted two edges after it 57.
 Each partitioned solve that a tile runs ahead of a prefetch adds at most
 ``TILE_SOLVE_CYCLES + 2`` cycles to the prefetch time, and at most two can run
 ahead of it in each tile (see `Where requests meet`_).
