@@ -171,6 +171,15 @@ Closing note for this stop. Figures name the commit whose files made the run.
 
 Closed:
 
+- The interface guide (Miss and prefetch times) now states the partitioned
+  miss latency as the one rule that the design follows: the result comes 56
+  cycles after acceptance, or 58 cycles after the edge at which the group's
+  previous operand enters the input array, whichever is later (cc04cfc). The
+  earlier text counted from the previous operand's acceptance and was wrong
+  where that operand had waited. The rule was checked against the
+  partitioned miss schedule in the design plan, not by a new simulation. The
+  change is to the documents alone; no design, test or layout changed, so
+  every figure below stands.
 - The fall of scan_en into capture is timed at both levels and signed off.
   The tile's capture SDC gives it a budget of 1,800 ps from the tile's mean
   clock arrival and three core_clk cycles; the tile's sign-off at bc7f899
@@ -239,6 +248,11 @@ Open:
 - The routed stages each route every net again, because an incremental
   route of run 11's edits stopped at DRT-1231 on a register pin far from
   every new cell. The cause was not found.
+- The testbench times a partitioned miss exactly (by the rule's gap from the
+  previous acceptance) only when no earlier miss of its group is still
+  outstanding; a miss accepted while one is, the interface guide's cases
+  after an operand that waited among them, is checked for its data and order
+  but not for its latency.
 - request_seen in the configuration crossing, a control mutant of the tile,
   survives and differs from the RTL: it loads a frame one core cycle
   earlier, which the interface allows. It stays a known weakness.
