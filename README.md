@@ -216,9 +216,9 @@ Closed:
   and 0.408% at 27.38 mW; func drop at 1.25 times peak as at release 1.0
   (top 0.804% at SS, 0.828% at FF); shift hold +66.1 ps at SS and +26.7 ps
   at FF at the top, +3.1 ps at FF in the tile.
-- `bash .ci/run` on a clean clone of 28652e8 with an empty HOME: 13
-  passed, 0 failed, in about 10 minutes. Later commits change the README,
-  the integration notes and run records only.
+- `bash .ci/run` on a clean clone of cc04cfc with an empty HOME: 13
+  passed, 0 failed, in about 10 minutes. Later commits change the README
+  only.
 - Own checks on the rebuilt databases: 8 of 8, scan-shift-final (tile 2 of
   2, top 20 of 20 chains), shift-ports at both levels and the capture entry
   proof pass.
